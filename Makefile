@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/scan.mk
 include tb/xcheck.mk
 include eco/peak.mk
+include eco/release.mk
 
 SIGNOFF_THREADS ?= 7
 CI_CHECKS ?= lock,design,bench,coverage,mutants

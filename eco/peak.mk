@@ -7,22 +7,28 @@ PEAK_PATCH := eco/peak_rate.patch
 PEAK_THREADS ?= 4
 PYTHON ?= python3
 
-# The copy is assembled beside its final place and synced into it by content,
+# A copy is assembled beside its final place and synced into it by content,
 # so a file that did not change keeps its date and make in the copy redoes
 # only the stages whose inputs changed. Each call assembles in a folder of its
 # own, so that two targets started together cannot spoil each other's copy.
-# The copy's cases come from its own patched model and are never committed.
+# $(call patched_copy,DESTINATION,PATCH,COMMAND IN THE COPY)
+define patched_copy
+mkdir -p $(1)
+set -o pipefail && \
+stage=$$(mktemp -d $(dir $(1))stage.XXXXXX) && \
+trap 'rm -rf $$stage' EXIT && \
+git archive HEAD | tar -x -C $$stage && \
+patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$stage < $(2) && \
+(cd $$stage && $(3)) && \
+rsync -rlpc --delete $$stage/ $(1)/
+endef
+
+# The peak-rate copy's cases come from its own patched model and are never
+# committed.
 .PHONY: peak-src
 
 peak-src:
-	mkdir -p $(PEAK_SRC)
-	set -o pipefail && \
-	stage=$$(mktemp -d $(PEAK_DIR)/stage.XXXXXX) && \
-	trap 'rm -rf $$stage' EXIT && \
-	git archive HEAD | tar -x -C $$stage && \
-	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $$stage < $(PEAK_PATCH) && \
-	(cd $$stage && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --out tests/cases > /dev/null) && \
-	rsync -rlpc --delete $$stage/ $(PEAK_SRC)/
+	$(call patched_copy,$(PEAK_SRC),$(PEAK_PATCH),PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --out tests/cases > /dev/null)
 
 # Make in the copy, with its build folder one level up, at build/peak. The
 # copy has no build link of its own, and no checkout: it is given the commit

@@ -1,4 +1,4 @@
-Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x43514D02, and the reference model and cases that expect them
+Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x43514D12, and the reference model and cases that expect them
 --- a/doc/units/policer.rst
 +++ b/doc/units/policer.rst
 @@ -1,8 +1,9 @@
@@ -20,7 +20,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
 +Peak bucket
 +~~~~~~~~~~~
 +
-+The peak-rate revision (``REG_ID`` reads 0x43514D02) adds a second bucket to
++The peak-rate revision (``REG_ID`` reads 0x43514D12) adds a second bucket to
 +every flow, in the same 24-bit format, with its own rate ``REG_PEAK_RATE`` and
 +a fixed burst of 1,522 bytes (389,632). The refill counter refills both
 +buckets of its flow in the same cycle:
@@ -83,12 +83,14 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
         result, but the bucket takes the new burst; the debit and the refill
 --- a/rtl/cqm_pkg.sv
 +++ b/rtl/cqm_pkg.sv
-@@ -2,7 +2,7 @@
+@@ -2,10 +2,10 @@
  package cqm_pkg;
  
-   // revision, read back from REG_ID
--  localparam logic [31:0] CQM_ID = 32'h4351_4D01;
-+  localparam logic [31:0] CQM_ID = 32'h4351_4D02;
+   // REG_ID: block code "CQM" in [31:8], metal revision in [7:4] (0 for
+   // release 1.0, 1 for release 1.1 with the held release offer) and layout
+   // revision in [3:0] (1 base, 2 peak rate)
+-  localparam logic [31:0] CQM_ID = 32'h4351_4D11;
++  localparam logic [31:0] CQM_ID = 32'h4351_4D12;
  
    // sizes
    localparam int RULES = 192;
@@ -245,8 +247,8 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
  BACKLOG_MASK = (1 << 21) - 1
  QLIMIT_RESET = 1024
  
--CQM_ID = 0x43514D01
-+CQM_ID = 0x43514D02
+-CQM_ID = 0x43514D11
++CQM_ID = 0x43514D12
 +
 +# peak bucket: fixed burst of 1,522 bytes, in 1/256 byte
 +PEAK_FULL = 1522 << 8

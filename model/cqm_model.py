@@ -9,7 +9,7 @@ BACKLOG_MAX = (1 << 20) - 1
 BACKLOG_MASK = (1 << 21) - 1
 QLIMIT_RESET = 1024
 
-CQM_ID = 0x43514D01
+CQM_ID = 0x43514D11
 
 # register map, word addresses
 REG_ID = 0x000

@@ -1,8 +1,10 @@
 // Shared sizes, field layouts and register map
 package cqm_pkg;
 
-  // revision, read back from REG_ID
-  localparam logic [31:0] CQM_ID = 32'h4351_4D01;
+  // REG_ID: block code "CQM" in [31:8], metal revision in [7:4] (0 for
+  // release 1.0, 1 for release 1.1 with the held release offer) and layout
+  // revision in [3:0] (1 base, 2 peak rate)
+  localparam logic [31:0] CQM_ID = 32'h4351_4D11;
 
   // sizes
   localparam int RULES = 192;

@@ -1,9 +1,11 @@
-// Release channel: released handles in decision order, offered one at a time
+// Release channel: released handles in decision order, under valid/ready
 //
-// pop_rel_ready reaches a flop before any logic, so the channel learns of a
-// transfer one cycle late. Each offer therefore lasts exactly one cycle and
-// is followed by a cycle without an offer, in which the captured ready
-// tells whether the head has gone. An offer that was not taken is repeated.
+// While pop_rel_valid is high the offer is the FIFO's head, held with its
+// handle and cause until an edge at which pop_rel_ready is high. The head
+// leaves at that edge and the next entry is offered in the next cycle, so
+// the channel moves one release a cycle. The offer is cleared only when the
+// FIFO is left empty. pop_rel_ready feeds the transfer logic of this cycle
+// and reaches no output before the next edge.
 module cqm_queue_release #(
   parameter int DEPTH = 4
 ) (
@@ -25,27 +27,21 @@ module cqm_queue_release #(
   logic [DEPTH-1:0][1:0]  entry_cause;
   logic [COUNT_BITS-1:0]  count;
   logic [COUNT_BITS-1:0]  left;
-  logic                   ready_q;
-  logic                   offered_q;
   logic                   taken;
 
   assign room = count < COUNT_BITS'(DEPTH);
-  assign taken = offered_q & ready_q;
+  assign taken = pop_rel_valid & pop_rel_ready;
   assign left = count - COUNT_BITS'(taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
-      offered_q <= 1'b0;
       count <= '0;
       pop_rel_valid <= 1'b0;
       pop_rel_handle <= '0;
       pop_rel_cause <= '0;
     end else begin
-      ready_q <= pop_rel_ready;
-      offered_q <= pop_rel_valid;
       count <= left + COUNT_BITS'(push);
-      if (pop_rel_valid || left == '0) begin
+      if (left == '0) begin
         pop_rel_valid <= 1'b0;
         pop_rel_handle <= '0;
         pop_rel_cause <= '0;
