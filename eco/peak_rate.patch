@@ -83,9 +83,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
         result, but the bucket takes the new burst; the debit and the refill
 --- a/rtl/cqm_pkg.sv
 +++ b/rtl/cqm_pkg.sv
-@@ -2,10 +2,10 @@
- package cqm_pkg;
- 
+@@ -4,7 +4,7 @@
    // REG_ID: block code "CQM" in [31:8], metal revision in [7:4] (0 for
    // release 1.0, 1 for release 1.1 with the held release offer) and layout
    // revision in [3:0] (1 base, 2 peak rate)
