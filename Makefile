@@ -5,6 +5,10 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 
+# The base revision's layout is the metal-only change of release 1.1 on the
+# rebuilt release-1.0 layout; the copies that build one in full say so.
+LAYOUT_SOURCE ?= eco
+
 include model/cases.mk
 include model/model.mk
 include tb/bench.mk
@@ -53,7 +57,7 @@ LEVELS := cqm cqm_peak
 .PHONY: base-layout peak-layout release
 
 base-layout:
-	$(MAKE) -j1 final gds power-sources views
+	$(MAKE) -j1 eco-layout power-sources views
 
 peak-layout:
 	$(MAKE) -j1 peak-final peak-gds peak-views

@@ -34,7 +34,7 @@ peak-src:
 # copy has no build link of its own, and no checkout: it is given the commit
 # that it was archived from, marked dirty if the patch differs from it.
 PEAK_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(PEAK_PATCH)),-dirty)
-PEAK_MAKE = $(MAKE) --no-print-directory -C $(PEAK_SRC) BUILD=.. FLOW_THREADS=$(PEAK_THREADS) BACKEND_THREADS=$(PEAK_THREADS) UTILIZATION_TARGET=55 \
+PEAK_MAKE = $(MAKE) --no-print-directory -C $(PEAK_SRC) BUILD=.. FLOW_THREADS=$(PEAK_THREADS) BACKEND_THREADS=$(PEAK_THREADS) UTILIZATION_TARGET=55 LAYOUT_SOURCE=flow \
   COMMIT=$(PEAK_COMMIT)
 
 .PHONY: peak-bench
@@ -54,7 +54,7 @@ $(PEAK_FLOW_TARGETS): peak-%: peak-src
 
 # Pins, pin order, macros, outline and supply grid of the two revisions,
 # from their DEFs. Any pair of DEFs from the floorplan on can be given.
-COMPARE_BASE ?= $(BUILD)/flow/final.def
+COMPARE_BASE ?= $(FINAL_DEF)
 COMPARE_PEAK ?= $(PEAK_DIR)/flow/final.def
 COMPARE_LEFS = $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef)
 

@@ -91,7 +91,7 @@ $(FLOW_DIR)/power_sources.toml: $(FINAL_ODB) flow/finish_power_sources.tcl
 # Floorplan picture of the routed layout for the documents: units, macros,
 # notch and pins, in a palette of 32 colours to keep it small. PICTURE_DEF and
 # PICTURE_OUT pick another layout, such as the peak-rate revision's.
-PICTURE_DEF ?= $(FLOW_DIR)/final.def
+PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_OUT ?= doc/layout.png
 PICTURE_DIR ?= $(BUILD)/picture
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -1,7 +1,7 @@
 # Scan shift simulation through every chain of the placed, stitched netlist
 
 SCAN_DIR ?= $(BUILD)/scan_shift
-SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_ODB ?= $(FINAL_ODB)
 
 .PHONY: scan-sim
 

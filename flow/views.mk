@@ -3,7 +3,6 @@
 # both modes written out against the final tree.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-FINAL_ODB := $(RESULTS)/6_final.odb
 VIEWS = $(LAYOUT) -threads $(BACKEND_THREADS) flow/views.tcl
 PYTHON ?= python3
 
@@ -17,13 +16,13 @@ TIMING_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),
 
 views: $(VIEW_FILES) $(TIMING_REPORTS) $(VIEWS_DIR)/MANIFEST
 
-$(VIEWS_DIR)/cqm.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/cqm.gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 $(VIEWS_DIR)/cqm.v: $(FINAL_ODB)
 	mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.v $@
+	cp $(FINAL_NETLIST) $@
 
 $(VIEW_SPEFS) &: $(FINAL_ODB) flow/finish_parasitics.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -43,10 +42,10 @@ $(VIEWS_DIR)/cqm_%.lib: $(VIEWS_DIR)/cqm_%.spef $(VIEWS_DIR)/model.sdc flow/view
 # LEF abstract, checked against the outline of the final DEF before it
 # replaces the last one. TopMetal2 belongs to the chip.
 LEF_TOP_LAYER := TopMetal1
-CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(FLOW_DIR)/final.def \
+CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(FINAL_DEF) \
   --tech $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --top-layer $(LEF_TOP_LAYER)
 
-$(VIEWS_DIR)/cqm.lef: $(VIEWS_DIR)/cqm_typ.spef $(VIEWS_DIR)/model.sdc $(FLOW_DIR)/final.def flow/views.tcl flow/corner_session.tcl flow/geometry.tcl \
+$(VIEWS_DIR)/cqm.lef: $(VIEWS_DIR)/cqm_typ.spef $(VIEWS_DIR)/model.sdc $(FINAL_DEF) flow/views.tcl flow/corner_session.tcl flow/geometry.tcl \
   scripts/check_lef.py
 	CORNER=typ ODB=$(FINAL_ODB) SPEF=$< SDC=$(VIEWS_DIR)/model.sdc LEF_OUT=$@.new $(VIEWS) > $@.log 2>&1
 	$(CHECK_LEF) $@.new
@@ -73,4 +72,4 @@ VIEWS_DATE := $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 
 $(VIEWS_DIR)/MANIFEST: $(VIEW_FILES) $(TIMING_REPORTS) scripts/manifest.py
 	$(PYTHON) scripts/manifest.py --views $(VIEWS_DIR) --commit "$(COMMIT)" --date "$(VIEWS_DATE)" \
-	  --database $(FINAL_ODB) --def $(FLOW_DIR)/final.def --output $@
+	  --database $(FINAL_ODB) --def $(FINAL_DEF) --output $@
