@@ -45,7 +45,7 @@ $(ECO_DIR)/$(1).sum: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
 endef
 
-.PHONY: eco-layout eco-edit eco-route eco-final eco-timing
+.PHONY: eco-layout eco-edit eco-route eco-final eco-timing eco-timing-routed
 
 eco-layout: r10-layout
 	$(MAKE) --no-print-directory eco-timing eco-final
@@ -96,10 +96,19 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
 ECO_START_SPEF := $(R10_RESULTS)/6_final.spef
 eco-timing: $(ECO_DIR)/timing_slow.txt $(ECO_DIR)/timing_fast.txt
 
-$(ECO_DIR)/timing_%.txt: $(ECO_DIR)/edited.def eco/timing.tcl
+$(ECO_DIR)/timing_slow.txt $(ECO_DIR)/timing_fast.txt: $(ECO_DIR)/timing_%.txt: $(ECO_DIR)/edited.def eco/timing.tcl
 	$(PYTHON) eco/route_changes.py spef --spef $(ECO_START_SPEF) --touched $(ECO_DIR)/touched.txt \
 	  --scale $(if $(filter slow,$*),1.12,0.88) --out $(ECO_DIR)/start_$*.spef
 	CORNER=$* ODB=$(ECO_DIR)/edited.odb SPEF=$(ECO_DIR)/start_$*.spef SDC=constraints/cqm_func.sdc REPORT=$@ \
 	  TRANSFER_GATE=u_queue._14035_/A ID_GATE=$(ECO_ID_SPARE_GROUP)_nand_0/Y CQM_ROOT=$(ROOT) \
 	  $(LAYOUT) eco/timing.tcl > $(ECO_DIR)/timing_$*.log 2>&1 || { tail -5 $(ECO_DIR)/timing_$*.log; exit 1; }
+	grep -E "^worst|^==|slack \(" $@
+
+# the same connections after routing, on the extraction of the hand-off views
+eco-timing-routed: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/routed_timing_$(corner).txt)
+
+$(ECO_DIR)/routed_timing_%.txt: $(VIEWS_DIR)/cqm_%.spef eco/timing.tcl
+	CORNER=$* ODB=$(FINAL_ODB) SPEF=$< SDC=constraints/cqm_func.sdc REPORT=$@ \
+	  TRANSFER_GATE=u_queue._14035_/A ID_GATE=$(ECO_ID_SPARE_GROUP)_nand_0/Y CQM_ROOT=$(ROOT) \
+	  $(LAYOUT) eco/timing.tcl > $(ECO_DIR)/routed_timing_$*.log 2>&1 || { tail -5 $(ECO_DIR)/routed_timing_$*.log; exit 1; }
 	grep -E "^worst|^==|slack \(" $@
