@@ -49,6 +49,7 @@ OP_WAIT_POPS = 0x21
 OP_POP = 0x22
 OP_DRAIN = 0x23
 OP_REL_READY = 0x24
+OP_REL_BURST = 0x25
 OP_POP_RATE = 0x26
 OP_TIMED_POPS = 0x27
 OP_CORE_RESET = 0x30
@@ -147,6 +148,16 @@ FREE_CACHE = 8
 RELEASE_FIFO = 4
 FREE_CACHE_POPS = 12
 FREE_CACHE_WAIT = 24
+
+# Release receivers: the testbench's release modes that stand for a burst builder whose ready is
+# always high, registered from the valid it saw, and random. Flow 9 is policed with an empty
+# bucket (cause 0), flow 5 has a queue limit of zero (cause 2), and flows 4 and 7 are queued.
+RECEIVER_MODES = (1, 5, 2)
+RECEIVER_FLOWS = (9, 4, 9, 5, 9, 7, 5, 9)
+RECEIVER_FRAMES = 64
+# hdr_tready stays low for at most 32 cycles in this stream, so two passes without a header
+# taken mean that classification has stopped
+RECEIVER_STALL_LIMIT = 128
 
 
 # frame bytes
@@ -1244,6 +1255,15 @@ def run_registers(folder):
         case.read(address)
     case.note()
 
+    # A value of its own in every rate register, each flow's number in every nibble, then each one
+    # read back and cleared in turn. The bursts are still zero, so the buckets stay empty.
+    for flow in range(cm.FLOWS):
+        case.write(cm.REG_RATE + flow, 0x0F0F ^ (0x1111 * flow))
+    for flow in range(cm.FLOWS):
+        case.read(cm.REG_RATE + flow)
+        case.write(cm.REG_RATE + flow, 0)
+    case.note()
+
     # rule commands: staging flags, errors, indices above 191
     case.command(4, cm.OP_COMMIT)
     case.read(cm.REG_RULE_CMD)
@@ -1578,7 +1598,7 @@ def run_limits(folder):
 
 def run_release(folder):
     """The release channel held off: order, no loss, back-pressure, and pops that go on."""
-    case = Case("release", 707, 14000)
+    case = Case("release", 707, 30000)
     rng = case.rng
     install_flow_rules(case, range(12))
     case.write(cm.REG_POLICE_EN, 1 << 9)
@@ -1612,10 +1632,53 @@ def run_release(folder):
         case.op(OP_REL_READY, 0, 1)
         case.settle()
         case.drain()
+    release_receivers(case)
     case.read_counters()
     case.end()
     case.save(folder)
     return case
+
+
+def release_receivers(case):
+    """Release receivers in turn: held valid and payload, order, no loss, and one release a cycle."""
+    case.write(cm.REG_QLIMIT + 5, 0)
+    case.note()
+
+    # The queue messages model's trace for a take judged from the registered ready: one release on
+    # an idle channel with ready high throughout. Such a channel offers the handle again in the
+    # cycle after it was taken.
+    case.op(OP_REL_READY, 0, 1)
+    flow_frame(case, 9)
+    case.send()
+    case.settle()
+    case.note()
+
+    # Each receiver starts on a full FIFO whose head has waited, then takes a stream of releases
+    # and queued frames. Classification must go on throughout.
+    for mode in RECEIVER_MODES:
+        case.op(OP_REL_READY, 0, 0)
+        for n in range(RELEASE_FIFO + 2):
+            flow_frame(case, (9, 5)[n % 2])
+        case.send()
+        case.settle(300)
+        case.op(OP_REL_READY, 0, mode, RECEIVER_STALL_LIMIT)
+        for n in range(RECEIVER_FRAMES):
+            flow_frame(case, RECEIVER_FLOWS[n % len(RECEIVER_FLOWS)])
+        case.send()
+        case.settle()
+        case.op(OP_REL_READY, 0, 1)
+        case.drain()
+        case.note()
+
+    # rate: four releases wait in the full FIFO, then ready stays high
+    case.op(OP_REL_READY, 0, 0)
+    for n in range(RELEASE_FIFO):
+        flow_frame(case, (9, 5)[n % 2])
+    case.send()
+    case.settle(300)
+    case.op(OP_REL_BURST, 0, RELEASE_FIFO)
+    case.settle()
+    case.drain()
 
 
 def ctl_reset_round(case, delay, old_word, new_word, index):

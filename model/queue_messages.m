@@ -20,7 +20,7 @@ const
 
   -- seeded faults, each of which the check must find
   FAULT_READY_NO_FLIGHT: false;
-  FAULT_OFFER_EVERY_CYCLE: false;
+  FAULT_REGISTERED_READY: false;
   FAULT_RELEASE_NO_STAT: false;
 
 type
@@ -79,6 +79,7 @@ type
     rel: array [0..REL_DEPTH-1] of release_t;
     rel_valid: boolean;
     rel_out: release_t;
+    -- registered offer and ready, used by FAULT_REGISTERED_READY only
     rel_offered: boolean;
     rel_ready_q: boolean;
     -- what the burst builder has seen
@@ -194,6 +195,9 @@ begin
     end;
     undefine st.sent_flow[HANDLES-1];
     hq_pop(st.sent);
+  end;
+  if o.rel_valid then
+    assert st.released.count > 0 & st.released.entry[0] = o.rel_out.handle "release offer is not the oldest release";
   end;
   if o.rel_valid & rel_ready then
     assert !st.owned[o.rel_out.handle] "release of a handle that the burst builder holds";
@@ -318,8 +322,13 @@ begin
     end;
   end;
 
-  -- release channel: one offer at a time, each for one cycle
-  taken := o.rel_offered & o.rel_ready_q;
+  -- release channel: the head is offered until an edge with ready, and the
+  -- next entry follows in the next cycle
+  if FAULT_REGISTERED_READY then
+    taken := o.rel_offered & o.rel_ready_q;
+  else
+    taken := o.rel_valid & rel_ready;
+  end;
   rc := o.rel_count;
   for k: 0..REL_DEPTH-1 do
     st.rel[k] := o.rel[k];
@@ -335,16 +344,20 @@ begin
     undefine st.rel[REL_DEPTH-1];
     rc := rc - 1;
   end;
-  if o.rel_valid & !FAULT_OFFER_EVERY_CYCLE then
-    st.rel_valid := false;
-    undefine st.rel_out;
-  elsif rc > 0 then
+  if rc > 0 then
     st.rel_valid := true;
     st.rel_out := st.rel[0];
   else
     st.rel_valid := false;
     undefine st.rel_out;
   end;
+
+  -- an offer that was not taken stays, with its handle and cause
+  if o.rel_valid & !rel_ready then
+    assert st.rel_valid & st.rel_out.handle = o.rel_out.handle & st.rel_out.cause = o.rel_out.cause
+           "release offer withdrawn or changed before it was taken";
+  end;
+
   if decided & release then
     assert rc < REL_DEPTH "release queue overflow";
     r.handle := fr.handle;
@@ -353,8 +366,10 @@ begin
     rc := rc + 1;
   end;
   st.rel_count := rc;
-  st.rel_offered := o.rel_valid;
-  st.rel_ready_q := rel_ready;
+  if FAULT_REGISTERED_READY then
+    st.rel_offered := o.rel_valid;
+    st.rel_ready_q := rel_ready;
+  end;
 
   -- frame queue from the policer with a registered pol_ready
   m := o.frame_count;

@@ -273,6 +273,11 @@ module cqm_tb;
         end
         OP_REL_READY: begin
           release_mode = p2;
+          stall_limit = p3;
+          stall_run = 0;
+        end
+        OP_REL_BURST: begin
+          release_burst(int'(p2));
         end
         OP_CORE_RESET: begin
           core_reset_assert();

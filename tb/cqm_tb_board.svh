@@ -10,6 +10,7 @@ localparam int FRAME_LOST = 5;
 localparam logic [19:0] BACKLOG_MAX = 20'hFFFFF;
 localparam int POP_TIMEOUT = 48;
 localparam int DESC_PER_PASS = 4;
+localparam int RELEASE_FIFO = 4;
 
 // the specification's pop targets: latency without contention, and one flow every other cycle
 localparam int POP_LATENCY_LIMIT = 5;
@@ -90,11 +91,21 @@ longint unsigned flow_accept_cycle [16];
 
 // release channel
 int releases_seen = 0;
-longint unsigned offer_cycle = 0;
-bit offer_missed = 1'b0;
-longint unsigned missed_cycle = 0;
-logic [31:0] missed_handle = 32'd0;
-logic [1:0] missed_cause = 2'd0;
+bit offer_waiting = 1'b0;
+longint unsigned waiting_cycle = 0;
+logic [31:0] waiting_handle = 32'd0;
+logic [1:0] waiting_cause = 2'd0;
+
+// releases of a burst, taken from the first edge with ready high
+int burst_size = 0;
+int burst_taken = 0;
+bit burst_started = 1'b0;
+longint unsigned burst_start = 0;
+longint unsigned burst_cycle [RELEASE_FIFO];
+
+// headers held up: hdr_tready low with a header on the pins, in cycles
+int stall_limit = 0;
+int stall_run = 0;
 
 // classification results seen at the ports, for the throughput figures
 longint unsigned result_cycle [MAX_RESULTS];
@@ -230,7 +241,8 @@ task automatic clear_flows();
     accept_seen[f] = 1'b0;
   end
   last_release_frame = -1;
-  offer_missed = 1'b0;
+  offer_waiting = 1'b0;
+  stall_run = 0;
   pop_waiting.delete();
 endtask
 
@@ -523,23 +535,29 @@ task automatic monitor_pop_response();
   end
 endtask
 
-// A release is taken in a cycle where pop_rel_valid and pop_rel_ready are both high, as a pop
-// request is. Each offer lasts one cycle and is followed by a cycle without one, and an offer
-// that was not taken comes again in the cycle after that, unchanged.
+// A release is taken at an edge where pop_rel_valid and pop_rel_ready are both high, as a pop
+// request is. An offer that is not taken stays, with its handle and cause, until an edge with
+// ready, and a handle that has been taken is never offered again.
 task automatic monitor_release();
   int k;
   logic [3:0] fate;
-  bit repeat_due;
+  bit held;
   if ($isunknown(pop_rel_valid)) begin
     fail("pop_rel_valid unknown");
     return;
   end
-  repeat_due = offer_missed && cycle == missed_cycle + 2;
-  if (pop_rel_valid !== 1'b1) begin
-    if (repeat_due) begin
-      fail($sformatf("release of handle 0x%08h not taken at cycle %0d and not offered again", missed_handle, missed_cycle));
-      offer_missed = 1'b0;
+  held = offer_waiting;
+  offer_waiting = 1'b0;
+  if (held) begin
+    if (pop_rel_valid !== 1'b1) begin
+      fail($sformatf("release of handle 0x%08h cause %0d offered from cycle %0d was withdrawn before it was taken",
+                     waiting_handle, waiting_cause, waiting_cycle));
+    end else if (pop_rel_handle !== waiting_handle || pop_rel_cause !== waiting_cause) begin
+      fail($sformatf("release of handle 0x%08h cause %0d offered from cycle %0d changed to handle 0x%08h cause %0d before it was taken",
+                     waiting_handle, waiting_cause, waiting_cycle, pop_rel_handle, pop_rel_cause));
     end
+  end
+  if (pop_rel_valid !== 1'b1) begin
     check_release_idle();
     return;
   end
@@ -547,28 +565,32 @@ task automatic monitor_release();
     fail("release fields unknown");
     return;
   end
-  if (offer_cycle + 1 == cycle) begin
-    fail("pop_rel_valid high in two cycles in a row");
-  end
-  offer_cycle = cycle;
-  if (repeat_due && (pop_rel_handle !== missed_handle || pop_rel_cause !== missed_cause)) begin
-    fail($sformatf("release of handle 0x%08h cause %0d not taken, then 0x%08h cause %0d offered",
-                   missed_handle, missed_cause, pop_rel_handle, pop_rel_cause));
-  end
-  offer_missed = 1'b0;
-  if (pop_rel_ready !== 1'b1) begin
-    offer_missed = 1'b1;
-    missed_cycle = cycle;
-    missed_handle = pop_rel_handle;
-    missed_cause = pop_rel_cause;
-    return;
-  end
-  releases_seen++;
   if (!handle_frame.exists(pop_rel_handle)) begin
-    fail($sformatf("release of handle 0x%08h, which was never sent", pop_rel_handle));
+    fail($sformatf("release offer of handle 0x%08h, which was never sent", pop_rel_handle));
     return;
   end
   k = handle_frame[pop_rel_handle];
+  if (frame_state[k] == FRAME_RELEASED) begin
+    fail($sformatf("release of frame %0d (handle 0x%08h) offered again after it was taken", k, pop_rel_handle));
+    return;
+  end
+
+  // not taken: the same offer must stand at the next edge
+  if (pop_rel_ready !== 1'b1) begin
+    if (!held) begin
+      waiting_cycle = cycle;
+    end
+    offer_waiting = 1'b1;
+    waiting_handle = pop_rel_handle;
+    waiting_cause = pop_rel_cause;
+    return;
+  end
+
+  releases_seen++;
+  if (burst_size != 0 && burst_taken < burst_size) begin
+    burst_cycle[burst_taken] = cycle;
+    burst_taken++;
+  end
   if (frame_state[k] != FRAME_SENT) begin
     fail($sformatf("release of frame %0d (handle 0x%08h) in state %0d", k, pop_rel_handle, frame_state[k]));
     return;
@@ -583,6 +605,26 @@ task automatic monitor_release();
     fail($sformatf("frame %0d released after frame %0d", k, last_release_frame));
   end
   last_release_frame = k;
+endtask
+
+// headers held up for longer than the limit mean that classification has stopped
+task automatic monitor_stall();
+  if (stall_limit == 0 || hdr_tvalid !== 1'b1 || hdr_tready === 1'b1) begin
+    stall_run = 0;
+    return;
+  end
+  stall_run++;
+  if (stall_run == stall_limit + 1) begin
+    fail($sformatf("hdr_tready low for %0d cycles with a header waiting: classification has stopped", stall_run));
+  end
+endtask
+
+// the start of a burst is the first edge with pop_rel_ready high
+task automatic monitor_burst();
+  if (burst_size != 0 && !burst_started && pop_rel_ready === 1'b1) begin
+    burst_started = 1'b1;
+    burst_start = cycle;
+  end
 endtask
 
 task automatic core_monitor();
@@ -601,7 +643,9 @@ task automatic core_monitor();
   monitor_backlog();
   monitor_pop_accept(visible_before);
   monitor_pop_response();
+  monitor_burst();
   monitor_release();
+  monitor_stall();
   previous_pop_valid = pop_req_valid;
   previous_pop_flow = pop_req_flow;
 endtask

@@ -23,6 +23,7 @@ localparam logic [7:0] OP_WAIT_POPS = 8'h21;
 localparam logic [7:0] OP_POP = 8'h22;
 localparam logic [7:0] OP_DRAIN = 8'h23;
 localparam logic [7:0] OP_REL_READY = 8'h24;
+localparam logic [7:0] OP_REL_BURST = 8'h25;
 localparam logic [7:0] OP_POP_RATE = 8'h26;
 localparam logic [7:0] OP_TIMED_POPS = 8'h27;
 localparam logic [7:0] OP_CORE_RESET = 8'h30;

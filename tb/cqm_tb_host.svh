@@ -372,6 +372,48 @@ task automatic pop_figures();
   end
 endtask
 
+// The FIFO is full and ready has been low. Ready then stays high from edge t, and the first count
+// releases must be taken at edges t to t + count - 1, one a cycle.
+task automatic release_burst(input int count);
+  string taken;
+  int spacing;
+  if (count < 1 || count > RELEASE_FIFO) begin
+    fail($sformatf("release burst of %0d, the FIFO holds %0d", count, RELEASE_FIFO));
+    return;
+  end
+  burst_size = count;
+  burst_taken = 0;
+  burst_started = 1'b0;
+  release_mode = 1;
+  while (!burst_started || (burst_taken < count && cycle <= burst_start + longint'(4 * count))) begin
+    @(posedge core_clk);
+  end
+  taken = "";
+  spacing = 0;
+  for (int n = 0; n < burst_taken; n++) begin
+    if (n > 0) begin
+      taken = {taken, ","};
+    end
+    taken = {taken, $sformatf(" t + %0d", burst_cycle[n] - burst_start)};
+    if (n > 0 && int'(burst_cycle[n] - burst_cycle[n - 1]) > spacing) begin
+      spacing = int'(burst_cycle[n] - burst_cycle[n - 1]);
+    end
+  end
+  $display("%s: ready high from cycle t = %0d, releases taken at%s", test_name, burst_start, taken);
+  burst_size = 0;
+  if (burst_taken < count) begin
+    fail($sformatf("%0d of %0d waiting releases taken in the %0d cycles after ready rose", burst_taken, count, 4 * count));
+    return;
+  end
+  $display("FIGURE release_spacing_cycles %0d", spacing);
+  for (int n = 0; n < count; n++) begin
+    if (burst_cycle[n] != burst_start + longint'(n)) begin
+      fail($sformatf("waiting releases taken at%s, expected one a cycle from t", taken));
+      return;
+    end
+  end
+endtask
+
 task automatic check_bklg(input logic [3:0] flow, input logic [31:0] value);
   @(posedge core_clk);
   if (bklg_bytes[20 * flow +: 20] !== value[19:0]) begin

@@ -194,7 +194,7 @@ function automatic bit pop_source_idle();
 endfunction
 
 // release handshake: 0 held off, 1 always ready, 2 ready about half the time, 3 ready one cycle
-// in four, 4 ready about one cycle in eight
+// in four, 4 ready about one cycle in eight, 5 ready registered from the valid of the cycle before
 int release_mode = 1;
 
 always @(posedge core_clk) begin
@@ -205,6 +205,7 @@ always @(posedge core_clk) begin
     1: pop_rel_ready <= 1'b1;
     2: pop_rel_ready <= junk[20];
     3: pop_rel_ready <= (cycle[1:0] == 2'd3);
-    default: pop_rel_ready <= (junk[22:20] == 3'd0);
+    4: pop_rel_ready <= (junk[22:20] == 3'd0);
+    default: pop_rel_ready <= (pop_rel_valid === 1'b1);
   endcase
 end
