@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second round of cases was raised later against the plan as it stood. Each row gives the failing case, its severity, what changed, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are in ``tb/cqm_tb.sv``, layout runs in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second round of cases was raised later against the plan as it stood. The late change of release 1.1 had the same review. Each row gives the failing case, its severity, what changed, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are in ``tb/cqm_tb.sv``, layout runs in ``runs/``.
 
 First round
 -----------
@@ -113,3 +113,45 @@ Second round
      - serious
      - The peak-rate netlist is synthesized and placed on the same floorplan before the outline is frozen.
      - Peak-rate placement run
+
+Release 1.1
+-----------
+
+This review read the plan's release 1.1 section against the release-1.0 RTL, the interface specification, the integration notes, the spare groups and the port constraints. It found the release logic sound: while valid is high the offer is always the FIFO's head, so the change is a transfer on valid and ready in the same cycle and a clear only when the FIFO is left empty. The faults were in how the change would be tested, routed and timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The burst builder registers its ready from valid. Release 1.1 keeps valid high in the next cycle, and the bench's release monitor fails it with "valid high in two cycles in a row", as does the unit test of release offers and any run where an offer waits.
+     - serious
+     - ``rtl/``, ``tb/`` and the models hold release 1.1, and the monitor and those tests follow the specification: valid and payload held until taken, order kept, no handle twice. The release-1.0 RTL stays buildable as a patch, as the start of the metal-only change.
+     - ``release``, whose second half drives the four receivers, and the release monitor. The receivers failed on the release-1.0 RTL (``runs/06_release_1_1_verification.rst``).
+   * - 19
+     - An always-ready receiver takes every release-1.0 offer at its first edge, so it passes 1.0, and a 1.1 channel that idled a cycle after each transfer would pass the other three receivers.
+     - serious
+     - A fourth receiver fills the FIFO with ready low and then holds ready high from cycle t.
+     - ``release``, rate case: the four handles leave in cycles t to t + 3 (release 1.0 gives t, t + 2, t + 4 and t + 6).
+   * - 20
+     - The incremental router on the rebuilt routed database also moves untouched neighbours and clock trunks whatever their wire type, and lowering the top routing layer stops at the old guides, so routing the change alters Metal4 and Metal5 wires and the held layers fail.
+     - serious
+     - The untouched wiring is held explicitly as special wiring in a session read from the DEF, only the changed nets are routed, on Metal1 to Metal3, and they are spliced in.
+     - ``[frozen]`` check with the held masks in the ``cqm`` sign-off run of the change (``runs/07_eco_release_1_1.rst``), which lists every changed mask.
+   * - 21
+     - ``pop_rel_ready`` at 3.05 ns after the mean clock arrival leaves about 4.6 to 4.8 ns at the slow corner through gates sized for a flop's output, and at the fast corner the shortest new path (about 0.1 to 0.15 ns) falls short of the 0.2 to 0.25 ns of hold need. No cell may be added or resized.
+     - serious
+     - The rewired nets are timed at both corners on the rebuilt database before routing, the tap is chosen from those figures, and the nearest spare inverters are the only hold delay.
+     - Sign-off slack of both modes at three corners on the layout of the change, with the worst new path named (``runs/07_eco_release_1_1.rst``).
+   * - 22
+     - The Murphi model of the queue messages takes a release from the registered offer and ready, as release 1.0 did, and its seeded fault (valid kept high) is now the specified behaviour, so it checks the old channel and can no longer catch its fault.
+     - serious
+     - The model takes a transfer with valid held, and its seeded fault becomes a transfer judged from the registered ready, which sends a handle twice.
+     - ``make model`` and ``make model-faults`` on ``model/queue_messages.m``. The counterexample is a directed step of the ``release`` run.
+
+Three minor remarks went into the plan without a row of their own. The peak-rate patch is renewed against the 1.1 sources, because it no longer applies at the ``CQM_ID`` lines. The ``REG_ID`` field is folded into the register read-back, so its gates were to come from the spare groups in the register bridge band. The read-back logic was placed above that band, so they come from the group nearest to it (``runs/07_eco_release_1_1.rst``). The change is judged as level ``cqm``, with the locked limits of that level as they are, because a sign-off configuration must include the locked limits of its own name.

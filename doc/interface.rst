@@ -8,7 +8,7 @@ This document gives everything that is seen at the ports and in the registers. T
 Ports
 -----
 
-Every port that switches is registered at the block boundary, with no logic between the pin and its flop. All ports except the register port are on ``core_clk``.
+Every output that switches is driven from a flop at the block boundary. Every input that switches goes straight into a flop, except ``pop_rel_ready``, which acts through the release logic at the edge where it is sampled and reaches no output before that edge. All ports except the register port are on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ Every port that switches is registered at the block boundary, with no logic betw
    * - ``pop_rel_valid``, ``pop_rel_ready``
      - out, in
      - 1, 1
-     - Release handshake: a frame that CQM discards
+     - Release handshake (valid/ready), one per frame that CQM discards
    * - ``pop_rel_handle``
      - out
      - 32
@@ -236,9 +236,9 @@ A pop request is accepted in a cycle where ``pop_req_valid`` and ``pop_req_ready
 Release port
 ~~~~~~~~~~~~
 
-Every discarded frame's handle leaves on the release port, in the order in which the frames were discarded, with its cause. A handle is taken at an edge where ``pop_rel_valid`` and ``pop_rel_ready`` are both high. Because ``pop_rel_ready`` goes straight into a flop, CQM offers a handle for one cycle at a time: ``pop_rel_valid`` is high for one cycle and low in the next. An offer that was not taken is repeated, and the next handle follows an offer that was. The channel therefore moves at most one release every two cycles, which is eight times the classification rate.
+Every discarded frame's handle leaves on the release port with its cause, in the order in which the frames were discarded. The port follows the valid/ready rule. A handle is taken at a rising edge of ``core_clk`` where ``pop_rel_valid`` and ``pop_rel_ready`` are both high. Once ``pop_rel_valid`` is high, it stays high with ``pop_rel_handle`` and ``pop_rel_cause`` unchanged until the handle is taken. If another handle waits, it is offered in the cycle after that edge, so with ``pop_rel_ready`` held high the channel moves one release a cycle, sixteen times the classification rate. ``pop_rel_valid`` never waits for ``pop_rel_ready``, and it falls only after the edge at which the last waiting handle is taken.
 
-While ``pop_rel_ready`` is low, releases wait in a FIFO of four. When it is full, decisions stop, classification stops taking frames and ``hdr_tready`` eventually falls. Pops go on. No handle is lost or sent twice.
+While ``pop_rel_ready`` is low, releases wait in a FIFO of four. When it is full, decisions stop, classification stops taking frames and ``hdr_tready`` eventually falls. Pops go on. No handle is lost or sent twice. For example, if the FIFO has filled with ready low and ready is then held high from cycle t, the four handles are taken at the edges that end cycles t, t + 1, t + 2 and t + 3.
 
 Register port
 -------------
@@ -279,8 +279,8 @@ Addresses are word addresses. An address not listed reads zero and ignores write
    * - 0x000
      - ``REG_ID``
      - RO
-     - 0x43514D01
-     - Block and revision. The peak-rate revision reads 0x43514D02.
+     - 0x43514D11
+     - Block code and revision, see below. The peak-rate revision reads 0x43514D12.
    * - 0x001
      - ``REG_CONFIG``
      - RW
@@ -361,6 +361,44 @@ Addresses are word addresses. An address not listed reads zero and ignores write
      - RO
      - 0
      - [20:0] bytes queued on flow f
+
+Revision
+~~~~~~~~
+
+``REG_ID`` tells software which block, release and revision it talks to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:8
+     - Block code
+     - 0x43514D, "CQM" in ASCII
+   * - 7:4
+     - Metal revision
+     - 0 for release 1.0, 1 for release 1.1 (release offer held until taken)
+   * - 3:0
+     - Layout revision
+     - 1 for the base revision, 2 for the peak-rate revision
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Release
+     - Base revision
+     - Peak-rate revision
+   * - 1.0
+     - 0x43514D01
+     - 0x43514D02
+   * - 1.1
+     - 0x43514D11
+     - 0x43514D12
+
+The metal revision tells release 1.1, whose release port holds its offer as described above, from release 1.0, which offered each released handle for one cycle only. The layout revision tells whether the peak-rate registers exist.
 
 Rule commands
 ~~~~~~~~~~~~~

@@ -136,6 +136,8 @@ Two single-cycle paths are long by design. The rule word travels from a bank's c
 
 Ports are registered at the boundary, so each port budget covers only the wire from the pin to its flop. The budgets count from the mean clock arrival at the registers.
 
+``pop_rel_ready`` is the exception. From release 1.1 on it decides the release transfer in the cycle where it arrives, through a few gates into the release FIFO's count, entries and output flops. It arrives 3.05 ns after the mean clock arrival, so at the slow corner a register that it reaches has about 4.6 to 4.8 ns once uncertainty, setup and the 5% late derate are counted. At the fast corner the shortest of these paths (pin, port buffer, the transfer gate and one gate into the count) takes about 0.1 to 0.15 ns against about 0.2 to 0.25 ns of hold need, so it needs hold delay. In the base revision of release 1.1, a metal-only change, that delay can only come from spare inverters. The rewired nets are therefore timed at both corners on the rebuilt release-1.0 layout before any routing, and the tap point and the spare inverters are chosen from those figures.
+
 .. include:: units/layout.rst
 
 Revisions
@@ -144,6 +146,17 @@ Revisions
 The RTL of the base revision is frozen. The outline was fixed from its scan netlist at 51% utilization, and from now on an RTL change needs a reason from a report, a review or a failing test.
 
 The peak-rate revision is a patch, ``eco/peak_rate.patch``, which ``make peak-src`` applies to a copy of the committed tree in ``build/peak/src``. It adds a peak bucket to the policer and to the reference model, and the cases of the copy are generated from the patched model. The copy is then implemented as a full run of the same flow, with the same outline, pin, macro and grid scripts. The peak-rate netlist was synthesized and placed on the base floorplan before the outline was frozen. It fills the outline to 54.6% by the plan's definition, the specification's "about 55%".
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes the release channel, which now holds its offer until it is taken (queue manager section), and sets the metal revision of ``REG_ID`` to 1. From release 1.1 on, ``rtl/``, ``tb/`` and the models hold the 1.1 design. The release-1.0 RTL is kept as ``eco/release_1_0.patch``, which make applies to a copy of the tree to rebuild the release-1.0 base layout, since the flow repeats exactly.
+
+The release-1.0 base layout had been handed off, so the base revision of release 1.1 is a metal-only change of that layout. Every cell keeps its master and place, fill and decap included, and no cell is added or resized. The new connections are rewires of existing nets, and any gate they need, hold delay included, comes from the spare groups next to the logic that it changes. The channel needs no new gate, since the transfer gate and the clear of the offer only change inputs. ``REG_ID`` takes a NAND2 and an inverter of the group beside the register read-back, which the placer put above the register bridge band. Cells that the change leaves unused stay, with their inputs on defined nets. Pins, outline and grid do not change.
+
+Only the nets that the change touches are rerouted, on Metal1 to Metal3 and their vias, and Metal4 and above are held. The router's incremental mode on a routed database also moves untouched neighbours and clock trunks, whatever their wire type, so we hold the untouched wiring explicitly as special wiring in a session read from the DEF, route the changed nets alone and splice them in. The change keeps the level name ``cqm`` and its locked limits. Its sign-off holds the base layers, pins, outline and held masks to the rebuilt release-1.0 layout in a ``[frozen]`` table, checks equivalence against the resynthesized 1.1 RTL, and runs every other check as before.
+
+The peak-rate revision of release 1.1 takes the same RTL change as a full run in the same outline, pins, macros and grid, with the peak-rate patch renewed against the 1.1 sources.
 
 Verification
 ------------

@@ -21,9 +21,10 @@ per macro) and ``cqm_queue_release`` (release channel).
 Ports
 ~~~~~
 
-Every pin-side port is registered at the boundary. ``pop_req_valid``,
-``pop_req_flow`` and ``pop_rel_ready`` go straight into flops, and every
-output is driven from a flop.
+Every output is driven from a flop, and ``pop_req_valid`` and
+``pop_req_flow`` go straight into flops. ``pop_rel_ready`` is the one input
+with logic behind its pin: it decides the release transfer at the edge where
+it is sampled (see the release channel below).
 
 .. list-table::
    :header-rows: 1
@@ -236,17 +237,28 @@ and the registers show a queued frame in the same cycle as its stat pulse.
 Release channel
 ~~~~~~~~~~~~~~~
 
-Released handles leave in decision order through a FIFO of 4. Because
-``pop_rel_ready`` is captured in a flop, each offer lasts exactly one cycle:
-``pop_rel_valid`` is high for one cycle and low in the next, in which the
-captured ready tells whether the handle was taken at the edge that ended
-the offer. If it was, the next handle is offered in the following cycle;
-if not, the same handle is offered again. A handle is therefore offered at
-most every other cycle, and the channel moves at most one release per two
-cycles. On an idle channel the first offer of a handle comes in the second
-cycle after its decision edge. While the FIFO is full, decisions stop, the frame FIFO fills,
-``pol_ready`` falls and the back-pressure reaches the header stream; pops go
-on.
+Released handles leave in decision order through a FIFO of 4, and output
+flops hold a copy of its head. While ``pop_rel_valid`` is high the offer is
+always the FIFO's head, so the transfer is simply ``pop_rel_valid`` and
+``pop_rel_ready`` high in the same cycle. At that edge the head leaves, the
+entries shift up and the next entry is loaded into the output flops, so the
+channel moves one release a cycle. The offer is cleared only at an edge that
+leaves the FIFO empty. A handle decided at that same edge, or on an idle
+channel, is first offered in the second cycle after its decision edge.
+While the FIFO is full, decisions stop, the frame FIFO fills, ``pol_ready``
+falls and the back-pressure reaches the header stream. Pops go on.
+
+``pop_rel_ready`` feeds the count, the shift enables and the output flops'
+next state through a few gates, and reaches no output before the next edge.
+The timing budget section gives the setup and hold margins of these paths.
+
+Release 1.0 sampled ``pop_rel_ready`` in a flop and learnt of a transfer one
+cycle late. It offered each handle for one cycle, dropped ``pop_rel_valid``
+in the next and offered the handle again two cycles later if the captured
+ready was low. A receiver that registers its ready from valid then sees
+valid and ready high in alternate cycles, never together. Once four
+releases wait, decisions stop and ``hdr_tready`` falls for good. Release 1.1
+holds the offer, as the valid/ready rule of the pop port asks.
 
 Rates and latency
 ~~~~~~~~~~~~~~~~~
@@ -382,19 +394,20 @@ Requests that meet
        until pops bring the count below the limit.
    * - Release channel held off
      - Releases wait in order in the FIFO of 4; then decisions stop and
-       ``pol_ready`` falls. Pops continue. No handle is lost or repeated.
+       ``pol_ready`` falls. Pops continue. No handle is lost or sent twice.
 
 Model checking
 ~~~~~~~~~~~~~~
 
 Two Murphi models in ``model/`` were checked with rumur before the RTL was
-written; ``make model`` runs them (outside CI).
+written; ``make model`` runs them (outside CI). The message model moved to
+the release channel of release 1.1 with that change.
 
 ``queue_messages.m`` covers the ports: frames with a registered ``pol_ready``
 and a two-entry FIFO, pop requests with the registered ready, the request
 queue, the hold and in-order responses, decisions with their stat pulses, and
-the release FIFO with its one-cycle offers. The inside is reduced to a queue
-of handles per flow, and the internal stalls are free choices. The burst
+the release FIFO with its offer held until taken. The inside is reduced to a
+queue of handles per flow, and the internal stalls are free choices. The burst
 builder's side keeps its own view, built from the pins only, and a message
 that it does not expect is an error: a response without a request or out of
 order, a handle it already holds, a release out of decision order, a
@@ -419,28 +432,26 @@ undefined in the model, and reading an undefined value is an error. A
 stale read is therefore caught with a single handle value, which keeps the
 pipeline model at 0.64 million states.
 
+``make model-faults`` sets each seeded fault in a copy of its model and
+requires an error trace.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 20 35
+   :widths: 30 70
 
    * - Model
-     - States
-     - Time (4 threads)
-     - Seeded faults found
+     - Seeded faults
    * - ``queue_messages.m``
-     - 246,409
-     - 214 s
-     - ready without room for the request in flight; an offer in every
-       cycle; a release without its stat pulse
+     - ready without room for the request in flight; a release transfer
+       judged from the registered ready, which sends a handle twice; a
+       release without its stat pulse
    * - ``queue_pipeline.m``
-     - 638,577
-     - 107 s
      - forwarding of the next field only; no same-flow hold; freeing at
        decode; the pop's head write winning over the enqueue's; head
        written after a chained read
 
-``make model-faults`` sets each seeded fault in a copy of its model and
-requires an error trace.
+The pipeline model has 638,577 states and takes 107 s on 4 threads, and
+every one of its seeded faults gives an error trace.
 
 The models leave out the policer, queue limits (the pipeline model never
 reaches one), the backlog arithmetic and its saturation, the register bus,
@@ -454,8 +465,8 @@ Decisions taken in writing the models: the pop goes first when a pop and
 an enqueue meet on one flow; a descriptor is freed when its pop returns, not
 at decode; every field is forwarded, not only the next field; a spill needs
 a write buffer below 2 entries and a refill an empty one, so that a refill
-never meets a waiting write to the list head; the release channel offers
-for one cycle at a time.
+never meets a waiting write to the list head; a release is taken in a cycle
+where valid and ready are both high, with valid held until then.
 
 Findings and the tests that cover them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -464,8 +475,9 @@ The pipeline model found one fault of the first design: a returning pop
 wrote the head after a chained pop had emptied the queue and an enqueue had
 set a new head. The fix is bypass 5. Each case below is a counterexample of a
 model or of one of its seeded faults, and needs a testbench case. The unit
-bench reached each of them in random traffic on four flows (for case 1, over
-100 times per 100,000 cycles).
+bench reached cases 1 to 6 and 8 in random traffic on four flows (for case 1,
+over 100 times per 100,000 cycles). Case 7 is the receivers part of the
+``release`` run of the top-level testbench.
 
 #. **Stale head.** Flow F holds frames X and Y. Pops of F are accepted at
    edges a and a+2, and a frame Z of F is decided in cycle a+3. The second
@@ -487,7 +499,10 @@ bench reached each of them in random traffic on four flows (for case 1, over
    decided before the pop's response cycle is released with cause 1.
 #. **Ready with a request in flight.** ``pop_req_valid`` held high through
    stalls: every accepted request is answered once, in order.
-#. **Release offers.** ``pop_rel_ready`` held high: ``pop_rel_valid`` is
-   never high in two consecutive cycles and each handle arrives once.
+#. **Ready registered from valid.** The burst builder raises
+   ``pop_rel_ready`` in the cycle after it sees ``pop_rel_valid``. Valid,
+   handle and cause hold until that edge, the handle is taken once, and the
+   next handle follows in order. A transfer judged from the registered ready
+   takes the handle a second time.
 #. **Release and stat.** Every release matches, in order, a stat pulse with
    ``stat_accepted`` low, so ``REG_DISCARDED`` counts every released frame.

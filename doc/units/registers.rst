@@ -159,8 +159,9 @@ Own page
    * - 0x000
      - ``REG_ID``
      - RO
-     - 0x43514D01
-     - Revision.
+     - 0x43514D11
+     - Block code, metal revision and layout revision, as the interface
+       specification gives them. The peak-rate revision reads 0x43514D12.
    * - 0x001
      - ``REG_CONFIG``
      - RW
@@ -258,8 +259,8 @@ bridge and the hub, together with the rest of the core.
      - After a control reset alone
      - After a core reset alone
    * - ``REG_ID``
-     - 0x43514D01
-     - 0x43514D01
+     - Unchanged
+     - Unchanged
    * - ``REG_CONFIG``, ``REG_RULE_CMD``, ``REG_STAGE`` + w
      - Unchanged
      - 0 (staging loaded flags cleared)
