@@ -99,3 +99,10 @@ max = 5
 [[goal]]
 figure = "bench_pop_spacing_cycles"
 max = 2
+
+# The release-1.0 RTL, put back by the ECO's own patch, must fail the bench:
+# its release channel drops an offer that was not taken.
+[[fault]]
+name = "release_1_0_channel"
+build = "patch -p1 -s < eco/release_1_0.patch"
+fails = "bench"
