@@ -850,7 +850,7 @@ class MatchTable:
 
 def run_match(folder):
     """Prefix lengths, range ends, ToS masks, EtherType and VLAN modes, ties and misses."""
-    case = Case("match", 303, 47000)
+    case = Case("match", 303, 73000)
     rng = case.rng
     table = MatchTable(case, (120, 121, 122, 124, 125, 3, 65, 100, 6, 68, 101, 9, 189, 12, 190, 15, 191))
 
@@ -969,6 +969,7 @@ def run_match(folder):
     # block meets the comparator of every held slot. The rules' flows differ from the primary flow,
     # so that a miss shows.
     sweep = []
+    ends = []
     hit_flows = [flow for flow in range(cm.FLOWS) if flow != 9]
     for bank in range(3):
         sa, da = rng.getrandbits(32), rng.getrandbits(32)
@@ -979,6 +980,7 @@ def run_match(folder):
                          etype_mode=cm.ETYPE_ETHERTYPE, etype=0x0800, rule_priority=100, flow=rng.choice(hit_flows)),
                     next(index for index in table.free if index % 3 == bank))
         top = dict(sa=sa, da=da, sport=0xFFFF, dport=0xFFFF, tos=0xFF, pcp=7, proto=17)
+        ends.append((vid, top))
         for change in ({}, dict(sport=0xFFFE), dict(dport=0xFFFE), dict(tos=0xFE), dict(pcp=6), dict(proto=6),
                        dict(sa=sa ^ (1 << 12)), dict(sa=sa ^ (1 << 11)), dict(sa=sa ^ 0xFFF),
                        dict(da=da ^ 2), dict(da=da ^ 1)):
@@ -990,6 +992,7 @@ def run_match(folder):
                          flow=rng.choice(hit_flows)),
                     next(index for index in table.free if index % 3 == bank))
         bottom = dict(sa=sa, da=da, sport=0, dport=0, tos=0, pcp=0, proto=6)
+        ends.append((vid, bottom))
         for change in ({}, dict(sport=1), dict(dport=1), dict(tos=1), dict(pcp=1), dict(proto=17),
                        dict(sa=sa ^ 1), dict(da=da ^ (1 << 21)), dict(da=da ^ (1 << 20)), dict(da=da ^ 0x1FFFFF)):
             sweep.append(udp(vid, **dict(bottom, **change)))
@@ -1031,6 +1034,28 @@ def run_match(folder):
     case.settle()
     case.drain()
     case.read_counters([6, 9])
+    case.note()
+
+    # Every address bit in every comparator. The bottom rules hold a /32 source prefix and the top
+    # rules a /31 destination prefix, so a frame that differs from one of them in a single address
+    # bit must miss it. The 189 frames, one per bit and bank, are sent four times, as the block
+    # above. A lead frame goes first because the first pass of a stream holds one frame only.
+    case.write(cm.REG_CONFIG, 9)
+    flips = []
+    for bank in range(3):
+        (top_vid, top), (bottom_vid, bottom) = ends[2 * bank], ends[2 * bank + 1]
+        flips += [udp(bottom_vid, **dict(bottom, sa=bottom["sa"] ^ (1 << bit))) for bit in range(32)]
+        flips += [udp(top_vid, **dict(top, da=top["da"] ^ (1 << bit))) for bit in range(1, 32)]
+    assert len(flips) % 2 == 1
+    case.frame(misses[0])
+    for _ in range(4):
+        for data in flips:
+            outcome = case.frame(data)
+            assert outcome.flow == 9
+    case.send()
+    case.settle()
+    case.drain()
+    case.read_counters()
     case.end()
     case.save(folder)
     return case
@@ -1079,6 +1104,22 @@ def run_policer(folder):
     case.send()
     case.settle()
     case.read(cm.REG_TOKENS + 1)
+
+    # Policing off for every flow, with a full bucket and no refill: each flow's frame conforms and
+    # no bucket may lose tokens. The bursts are then put back, which fills the buckets again.
+    bursts = list(case.model.burst)
+    case.write(cm.REG_POLICE_EN, 0)
+    for flow in range(cm.FLOWS):
+        case.write(cm.REG_BURST + flow, 3000)
+    for flow in range(cm.FLOWS):
+        flow_frame(case, flow, 1000)
+    case.send()
+    case.settle()
+    for flow in range(cm.FLOWS):
+        case.read(cm.REG_TOKENS + flow)
+        case.write(cm.REG_BURST + flow, bursts[flow])
+    case.write(cm.REG_POLICE_EN, policed)
+    case.drain()
 
     # a conforming frame that the queue limit releases stays debited
     case.write(cm.REG_QLIMIT + 6, 0)

@@ -1,5 +1,5 @@
-Mutant draws 2 to 4 and the pop figures
-=========================================
+Mutant draws 2 to 5 and the pop figures
+=======================================
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 85 % and 70 % of them. The default draw already left no survivor. We ran three more draws on the RTL of commit 1932aa3 (``signoff run signoff/cqm.toml --only mutants --seed N``, 6 threads), gave every survivor that can change an output a test taken from the CQM interface and the plan's unit sections, and ran all four draws again. The same change added two pop figures to the queues run.
 
@@ -158,3 +158,105 @@ What went unchecked
 -------------------
 
 The mutant draws of the peak-rate revision were not run. The comparator test covers range ends and prefix lengths of 11, 20, 31 and 32 bits in each comparator, not every prefix length, and each free cache entry sees indices of one parity only. The reasons for the five survivors that no test can catch come from reading the RTL, and for the write buffer also from the count in a debug copy of the testbench. The second mutant runs of draws 2 to 4 used the testbench before its last change, which only reworded one printed line. The default draw was run again with the final testbench (30 of 30 and 20 of 20, 91 s).
+
+Draw 5 on release 1.1
+---------------------
+
+Draw 5 was run on the release 1.1 RTL (commit 94d20a5) with ``signoff run signoff/cqm.toml --only mutants --seed 5 -j 4``. It passed the bars, but left five survivors, none of them in the release channel:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 234 s
+           note: survivor 1 (all): rtl/cqm_queue_wbuf.sv:56: 'lookup_valid && COUNT_BITS'(i) < count' stuck at 0 [...] u_queue.g_macro[1].u_wbuf.match
+           note: survivor 2 (all): rtl/cqm_pass_ctrl.sv:188: u_pass.first_read is never reset
+           note: survivor 11 (all): rtl/cqm_policer.sv:117: u_policer.police_en[6] stuck at 1 in 'police_en[in_flow]', in the logic of u_policer.debit
+           note: survivor 20 (all): rtl/cqm_rule_match.sv:25: u_match.g_bank[0].g_slot[3].u_rule_match.sa_mask[14] stuck at 0
+           note: survivor 93 (control): rtl/cqm_pass_ctrl.sv:188: u_pass.last_capture is never reset
+
+Two of them change what the ports show, and each got a test in an existing run. The other three change no output in function. The design file already lists 12 runs, the most that sign-off takes, so no run was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Draw
+     - All modules, before
+     - Control, before
+     - All modules, after
+     - Control, after
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - 30 of 30
+     - 20 of 20
+   * - ``--seed 5``
+     - 26 of 30
+     - 19 of 20
+     - 28 of 30
+     - 19 of 20
+
+The default draw before the change is the one in the release 1.1 verification record. Both draws after it used the final cases. The default draw was run with ``--only bench,coverage,mutants -j 4``, and the seed-5 draw reported:
+
+.. code-block:: text
+
+   pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Survivors with a test
+~~~~~~~~~~~~~~~~~~~~~
+
+We put each mutant's change into a scratch copy of the tree, built the testbench there with the new cases and ran the run that holds the test. Both runs pass on the unchanged RTL, and sign-off's second run of draw 5 caught both mutants in the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - Draw, number
+     - Place
+     - Change
+     - Test, and the error on the mutant
+   * - 5, 11
+     - ``cqm_policer.sv:117``
+     - Flow 6 is debited as if it were policed, although its frames still conform.
+     - policer run, policing off for every flow: "read 0x136: 0x0007d000, expected 0x000bb800"
+   * - 5, 20
+     - ``cqm_rule_match.sv:25``
+     - Source address bit 14 is ignored by the comparator of bank 0, slot 3, for prefixes of 18 bits and longer.
+     - match run, every address bit in every comparator: "bklg_bytes of flow 2 is 420", with frame 793 (flows 0x0200) named as its cause, which is the bit 14 frame of bank 0 on its second pass through the block
+
+The new tests are these:
+
+- **Policing off for every flow** (policer run). With ``REG_POLICE_EN`` at zero, every flow gets a burst of 3,000 bytes, so its bucket is full, and one 1,000-byte frame. No rate is set, so a wrong debit stays in the bucket. Each flow's tokens must still read 0x0BB800. The bursts are then written back, which fills the buckets again, and the queues are drained. Before, only flow 1 ran unpoliced with tokens in its bucket.
+- **Every address bit in every comparator** (match run, at its end). The bottom rule of each bank has a /32 source prefix and the top rule a /31 destination prefix. A block of 189 frames differs from one of them in a single address bit: every source bit against the bottom rule and destination bits 1 to 31 against the top rule, in each bank. All of them must miss and reach the primary flow. The block is sent four times behind one lead frame, in its own stream after the earlier ones have been drained, so that the 1,024 descriptors suffice. Before, the range-end block flipped only source bits 0, 11 and 12 and the low 12 bits together, and destination bits 0, 1, 20 and 21 and the low 21 bits together.
+
+A debug copy of the testbench (not committed) recorded the held slot of every frame at each pass of the match run. Each of the 246 distinct match keys of the two blocks was compared in all four slots. The new section comes after every earlier step of the match run, so the cases of those steps are unchanged. The policer step takes frame padding from the run's random generator, so the padding and random lengths of the later policer frames changed.
+
+Survivors that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **5, 1: ``cqm_queue_wbuf.sv:56``, entry 2 of macro 1's write buffer never matches a read.** A pop is decoded only while the write buffer of the macro that it reads holds at most two entries, and it reads the macro in the next cycle. Entries only move down, so the entry at position 2 in the read cycle was inserted at the decode edge, by that cycle's decision. Such a write is a new frame's descriptor or a spill, both at a free index, or a link behind the tail of the decided flow. A pop reads a queued descriptor and never a free one. The link lands in the popped flow only when the decision is for that flow, and then the pop of the same cycle is counted first, so a link is written only while two or more frames stay queued, and the tail is not the descriptor being read. The debug copy of the testbench counted 6 forwarded reads in all 12 runs, all from entry 0, and 28 reads while a buffer held three entries or more.
+- **5, 2: ``cqm_pass_ctrl.sv:188``, ``first_read`` without a reset, and 5, 93 (control): ``cqm_pass_ctrl.sv:188``, ``last_capture`` without a reset.** In function the core reset passes through its synchronizer, so inside the block it stays asserted through at least one edge of ``core_clk``. At that edge ``first_read`` is loaded from ``pass_active`` and ``last_capture`` from ``last_read``, which the reset holds at zero, so both flops are zero when the reset ends. ``last_capture`` drives only ``cmp_last``, which is itself in reset at that edge. A ``first_read`` still high at that edge moves the next set, so ``held_key`` and ``record_count[0]`` are loaded. Neither has a reset, and the first pass after the reset loads both again before a comparison or a result uses them, while ``transfer_pointer`` stays in reset. With ``test_mode`` high the reset comes straight from the pin, and a pulse with no clock edge inside it would leave either flop high and send stale side FIFO entries to the policer as frames. The integration notes (Test) hold ``test_mode`` low in function, so the testbench does not apply such a pulse, and this case was not simulated.
+
+Figures after the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cases-check`` passes, and ``make bench`` passes all 12 runs. Sign-off with the new cases:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 48 s
+   PASS  coverage     3 of 3 items passed, 49 s
+           pass lines: 100 % (at least 90), 851 of 851 covered
+           pass branches: 100 % (at least 90), 419 of 419 covered
+   PASS  mutants      2 of 2 items passed, 164 s
+           pass all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+           pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The 12 runs took 8.2 s of simulation together (``rtl_simulation_s``). The match run grew from 31,491 to 48,406 cycles, and its watchdog from 47,000 to 73,000 cycles. The policer run grew from 50,222 to 52,300 cycles. Its watchdog stays at 75,000 cycles, about 1.43 times its length, because the peak-rate patch holds that line.
+
+The peak-rate patch still applies with ``--fuzz=0``, and its hunks land where they did before the change. In the patched copy all 12 runs pass. The patched policer run takes 84,788 cycles against its watchdog of 124,000.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+The gate-level runs were not repeated, and the mutant draws of the peak-rate revision were not run. Bit 0 of the destination prefix mask is checked against a /32 rule only in the prefix groups, in whichever slot their frames fall. The reasons for survivors 1, 2 and 93 come from reading the RTL and, for the write buffer, from the count in the debug copy. The forwarding of entries 1 to 3 was never used in any run, so a future draw that hits entry 1, which a pop can reach, would survive.
