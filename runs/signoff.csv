@@ -3,6 +3,7 @@ cqm,bench_frame_cycles,16
 cqm,bench_frame_cycles_commits,16.31
 cqm,bench_pop_latency_cycles,5
 cqm,bench_pop_spacing_cycles,2
+cqm,bench_release_spacing_cycles,1
 cqm,bench_stream_end_ns,350079
 cqm,bench_stream_start_ns,305535
 cqm,cell_area_um2,1.01942e+06
@@ -15,7 +16,7 @@ cqm,max_delays_ns,8.7
 cqm,period_ns,8.7
 cqm,power_mw,95.0899
 cqm,setup_slack_ns,1.12817
-cqm,synth_cells,40627
+cqm,synth_cells,40711
 cqm,timed_endpoints,48218
 cqm,wire_length_um,5.24234e+06
 cqm_peak,bench_frame_cycles,16

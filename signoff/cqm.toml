@@ -106,3 +106,7 @@ max = 2
 name = "release_1_0_channel"
 build = "patch -p1 -s < eco/release_1_0.patch"
 fails = "bench"
+
+[[goal]]
+figure = "bench_release_spacing_cycles"
+max = 1

@@ -93,3 +93,7 @@ max = 5
 [[goal]]
 figure = "bench_pop_spacing_cycles"
 max = 2
+
+[[goal]]
+figure = "bench_release_spacing_cycles"
+max = 1
