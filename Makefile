@@ -57,7 +57,7 @@ LEVELS := cqm cqm_peak
 .PHONY: base-layout peak-layout release
 
 base-layout:
-	$(MAKE) -j1 eco-layout power-sources views
+	$(MAKE) -j1 synth eco-layout power-sources views eco-timing-routed
 
 peak-layout:
 	$(MAKE) -j1 peak-final peak-gds peak-views

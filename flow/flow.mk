@@ -23,6 +23,9 @@ FINAL_ODB := $(BUILD)/eco/final.odb
 FINAL_DEF := $(BUILD)/eco/final.def
 FINAL_GDS := $(BUILD)/eco/final.gds
 FINAL_NETLIST := $(BUILD)/eco/final.v
+# its placement is that of release 1.0
+CHECK_DEF ?= $(BUILD)/r10/flow/placed.def
+CHECK_NETLIST ?= $(BUILD)/r10/flow/synth/cqm.v
 else
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
@@ -99,9 +102,10 @@ $(FLOW_DIR)/trial_route.txt: $(FLOW_DIR)/placed.def flow/trial_route.tcl
 
 # the floorplan and scan targets on a placed DEF (default: the last one)
 CHECK_DEF ?= $(FLOW_DIR)/placed.def
+CHECK_NETLIST ?= $(SYNTH_DIR)/cqm.v
 UTILIZATION_TARGET ?= 51
 check-floorplan:
-	UTILIZATION_TARGET=$(UTILIZATION_TARGET) DEF=$(CHECK_DEF) SDC=$(LAYOUT_SDC) SYNTH_NETLIST=$(SYNTH_DIR)/cqm.v openroad -exit -no_init scripts/check_floorplan.tcl
+	UTILIZATION_TARGET=$(UTILIZATION_TARGET) DEF=$(CHECK_DEF) SDC=$(LAYOUT_SDC) SYNTH_NETLIST=$(CHECK_NETLIST) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # equivalence of the placed netlist with the RTL
 EQUIV_NETLIST ?= $(RESULTS)/3_place.odb
@@ -116,7 +120,7 @@ early: $(FLOW_DIR)/placed.def
 # floorplan check, equivalence of the placed netlist and early sign-off. The
 # keep-outs and the grid are judged on legal places only.
 flow-ci: $(FLOW_DIR)/placed.def
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_NETLIST=$(SYNTH_DIR)/cqm.v
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 include $(ROOT)/flow/backend.mk
