@@ -136,7 +136,7 @@ Two single-cycle paths are long by design. The rule word travels from a bank's c
 
 Ports are registered at the boundary, so each port budget covers only the wire from the pin to its flop. The budgets count from the mean clock arrival at the registers.
 
-``pop_rel_ready`` is the exception. From release 1.1 on it decides the release transfer in the cycle where it arrives, through a few gates into the release FIFO's count, entries and output flops. It arrives 3.05 ns after the mean clock arrival, so at the slow corner a register that it reaches has about 4.6 to 4.8 ns once uncertainty, setup and the 5% late derate are counted. At the fast corner the shortest of these paths (pin, port buffer, the transfer gate and one gate into the count) takes about 0.1 to 0.15 ns against about 0.2 to 0.25 ns of hold need, so it needs hold delay. In the base revision of release 1.1, a metal-only change, that delay can only come from spare inverters. The rewired nets are therefore timed at both corners on the rebuilt release-1.0 layout before any routing, and the tap point and the spare inverters are chosen from those figures.
+``pop_rel_ready`` is the exception. From release 1.1 on it decides the release transfer in the cycle where it arrives, through a few gates into the release FIFO's count, entries and output flops. It arrives 3.05 ns after the mean clock arrival, so at the slow corner a register that it reaches has about 4.6 to 4.8 ns once uncertainty, setup and the 5% late derate are counted. At the fast corner the shortest of these paths (pin, port buffer, the transfer gate and one gate into the count) was expected to take about 0.1 to 0.15 ns against about 0.2 to 0.25 ns of hold need. In the base revision of release 1.1, a metal-only change, any hold delay can only come from spare inverters, so the rewired nets were timed at both corners on the rebuilt release-1.0 layout before any routing. There the port already passes an input buffer and the hold buffer of the release-1.0 ready flop. Tapped after that hold buffer, the shortest new path keeps 0.34 ns of hold at the fast corner and the longest 1.50 ns of setup at the slow corner, so no spare inverter was needed (``runs/07_eco_release_1_1.rst``).
 
 .. include:: units/layout.rst
 
