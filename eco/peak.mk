@@ -34,8 +34,11 @@ peak-src:
 # copy has no build link of its own, and no checkout: it is given the commit
 # that it was archived from, marked dirty if the patch differs from it.
 PEAK_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(PEAK_PATCH)),-dirty)
+# The release-1.1 netlist placed the match site at 65.6 % behind the base
+# revision's screens; a screen every 45 um there brings it to 63.5 %.
+PEAK_SCREEN_PITCH ?= match 45 bridge 50 parser 100
 PEAK_MAKE = $(MAKE) --no-print-directory -C $(PEAK_SRC) BUILD=.. FLOW_THREADS=$(PEAK_THREADS) BACKEND_THREADS=$(PEAK_THREADS) UTILIZATION_TARGET=55 LAYOUT_SOURCE=flow \
-  COMMIT=$(PEAK_COMMIT)
+  SCREEN_PITCH="$(PEAK_SCREEN_PITCH)" COMMIT=$(PEAK_COMMIT)
 
 .PHONY: peak-bench
 
