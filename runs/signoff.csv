@@ -26,16 +26,16 @@ cqm_peak,bench_pop_spacing_cycles,2
 cqm_peak,bench_release_spacing_cycles,1
 cqm_peak,bench_stream_end_ns,350079
 cqm_peak,bench_stream_start_ns,305535
-cqm_peak,cell_area_um2,1.09361e+06
+cqm_peak,cell_area_um2,1.09167e+06
 cqm_peak,core_area_um2,3.57239e+06
 cqm_peak,die_area_um2,3.6317e+06
 cqm_peak,excepted_endpoints,10048
 cqm_peak,exceptions,10
-cqm_peak,hold_slack_ns,0.084013
+cqm_peak,hold_slack_ns,0.098428
 cqm_peak,max_delays_ns,8.7
 cqm_peak,period_ns,8.7
-cqm_peak,power_mw,95.9979
-cqm_peak,setup_slack_ns,0.464887
+cqm_peak,power_mw,96.5635
+cqm_peak,setup_slack_ns,1.04078
 cqm_peak,synth_cells,44141
 cqm_peak,timed_endpoints,52110
-cqm_peak,wire_length_um,5.55948e+06
+cqm_peak,wire_length_um,5.54512e+06
