@@ -35,8 +35,9 @@ peak-src:
 # that it was archived from, marked dirty if the patch differs from it.
 PEAK_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(PEAK_PATCH)),-dirty)
 # The release-1.1 netlist placed the match site at 65.6 % behind the base
-# revision's screens; a screen every 45 um there brings it to 63.5 %.
-PEAK_SCREEN_PITCH ?= match 45 bridge 50 parser 100
+# revision's screens. A screen every 40 um there brings it to 62.8 %; with
+# one every 45 um, bit 23 of bank 1's write bus missed the SRAMs' slew limit.
+PEAK_SCREEN_PITCH ?= match 40 bridge 50 parser 100
 PEAK_MAKE = $(MAKE) --no-print-directory -C $(PEAK_SRC) BUILD=.. FLOW_THREADS=$(PEAK_THREADS) BACKEND_THREADS=$(PEAK_THREADS) UTILIZATION_TARGET=55 LAYOUT_SOURCE=flow \
   SCREEN_PITCH="$(PEAK_SCREEN_PITCH)" COMMIT=$(PEAK_COMMIT)
 
