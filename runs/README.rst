@@ -152,5 +152,41 @@ Each run that decided something has a record in this folder, and the table gathe
      - 0 (router), 0 (deck)
      - 1.095
      - 04
+   * - Release 1.1, peak-rate layout of run 4, commit 6a8f8f0
+     - ``make signoff`` in one piece, SIGNOFF PASS at both levels, failed on the peak-rate floorplan check (match site 65.6 %)
+     - +0.465
+     - 0
+     - +0.084
+     -
+     - 0 (router), 0 (deck)
+     - 1.094
+     - 08
+   * - Release 1.1, base revision: metal-only change of the release-1.0 layout, commit 4302716 (run 6)
+     - ``make signoff`` in one piece, SIGNOFF PASS
+     - +1.128
+     - 0
+     - +0.079
+     -
+     - 0 (router), 0 (deck)
+     - 1.019
+     - 07, 08
+   * - Release 1.1, peak-rate layout with match screens every 45 um, commit f05f303 (run 5)
+     - ``make signoff`` in one piece, stopped after the electrical check failed (SRAM input slew)
+     - +1.041
+     - 0
+     - +0.098
+     -
+     -
+     - 1.092
+     - 08
+   * - Release 1.1, peak-rate layout with match screens every 40 um, commit 4302716 (run 6)
+     - ``make signoff`` in one piece, SIGNOFF PASS
+     - +0.962
+     - 0
+     - +0.085
+     -
+     - 0 (router), 0 (deck)
+     - 1.096
+     - 08
 
-Records: ``01_first_synthesis.rst`` (first synthesis and the size parameter), ``02_layout_closure.rst`` (layouts 1 to 10), ``03_full_rtl.rst`` (the full RTL in the final outline, its whole sign-off and the peak-rate layout), ``04_closure.rst`` (site density, decap and spare cells, ``make signoff`` in one piece), ``05_mutant_draws.rst`` (mutant draws 2 to 4 and the pop figures).
+Records: ``01_first_synthesis.rst`` (first synthesis and the size parameter), ``02_layout_closure.rst`` (layouts 1 to 10), ``03_full_rtl.rst`` (the full RTL in the final outline, its whole sign-off and the peak-rate layout), ``04_closure.rst`` (site density, decap and spare cells, ``make signoff`` in one piece), ``05_mutant_draws.rst`` (mutant draws 2 to 5 and the pop figures), ``06_release_1_1_verification.rst`` (model, testbench, coverage and mutants of release 1.1), ``07_eco_release_1_1.rst`` (the metal-only change of the base layout), ``08_release_1_1_signoff.rst`` (``make signoff`` of release 1.1 in one piece, and ``make release``).
