@@ -101,31 +101,31 @@ The specification's sizes are estimates, so the plan now takes the measured netl
    * - Cells after synthesis
      - 30,500 and about 33,000
      - 40,627
-     - 44,219
+     - 44,141
    * - Flops
      -
      - 9,381
-     - 10,021
+     - 10,019
    * - Area after synthesis
      -
      - 0.756 mm2
-     - 0.814 mm2
+     - 0.812 mm2
    * - Area of the scan netlist
      -
      - 0.892 mm2
-     - 0.960 mm2
+     - 0.958 mm2
    * - Utilization of the scan netlist
      - 51% and about 55%
      - 50.7%
-     - 54.6%
+     - 54.5%
    * - Area of the final layout, spare cells included
      -
      - 1.019 mm2
-     - 1.095 mm2
+     - 1.096 mm2
 
-The base figures after synthesis are those of the first synthesis at D = 4 (commit 69ef81f). The flow's synthesis of the frozen RTL gives the same counts, which the whole sign-off of commit 895cbba reports (40,627 cells, 9,381 registers). The peak-rate figures are from the synthesis of the patched copy, reported by its whole sign-off at commit f547314 (44,219 cells, 10,021 registers). Synthesis itself prints 14 more cells for each, because it counts the macros. The scan netlist areas and utilizations are from the floorplan check of each placed layout (base 892,180 um2, peak-rate 960,099 um2, both over the 1,758,394 um2 of core that the macros leave free), and the final areas from the ``make signoff`` run of commit 8f1754f, whose layouts carry the 36 spare groups (5,487 um2) and whose sign-off counts decap and fill cells apart.
+The base figures after synthesis are those of the first synthesis at D = 4 (commit 69ef81f). The flow's synthesis of the frozen RTL gives the same counts, which the whole sign-off of commit 895cbba reports (40,627 cells, 9,381 registers), and so does the rebuild of the release-1.0 base layout in the ``make signoff`` run of commit 4302716. The peak-rate figures are those of release 1.1, from the synthesis of the patched copy in that run, whose sign-off reports 44,141 cells and 10,019 registers. Synthesis itself prints 14 more cells for each, because it counts the macros. The scan netlist areas and utilizations are from the floorplan check of each placed layout in that run (base 892,180 um2, peak-rate 958,219 um2, both over the 1,758,394 um2 of core that the macros leave free), and the final areas from its sign-off. Both layouts carry the 36 spare groups (5,487 um2), and sign-off counts decap and fill cells apart.
 
-The peak-rate revision adds 3,592 cells (8.8%), 640 flops (6.8%) and 0.068 mm2 to the scan netlist (7.6%), close to the specification's 8% more logic. Nearly all of it is in the policer, which grows from 5,235 to 8,669 cells and from 1,094 to 1,734 flops, the 640 flops being the peak bucket and rate register of the 16 flows. Both revisions stay well inside sign-off's size check, which counts 37,844 and 41,379 cells without buffers and ties against its bars of 91,500 and 99,000.
+The peak-rate revision adds 3,514 cells (8.6%), 638 flops (6.8%) and 0.066 mm2 to the scan netlist (7.4%), close to the specification's 8% more logic. Nearly all of it is in the policer, which grows from 5,235 to 8,636 cells and from 1,094 to 1,734 flops. These 640 flops are the peak bucket and rate register of the 16 flows, and the release channel of release 1.1 has 2 flops fewer in the queue manager. Both revisions stay well inside sign-off's size check, which counts 37,809 and 41,385 cells without buffers and ties against its bars of 91,500 and 99,000 (``make signoff`` run of commit 4302716).
 
 Timing budget
 -------------
@@ -145,7 +145,7 @@ Revisions
 
 The RTL of the base revision is frozen. The outline was fixed from its scan netlist at 51% utilization, and from now on an RTL change needs a reason from a report, a review or a failing test.
 
-The peak-rate revision is a patch, ``eco/peak_rate.patch``, which ``make peak-src`` applies to a copy of the committed tree in ``build/peak/src``. It adds a peak bucket to the policer and to the reference model, and the cases of the copy are generated from the patched model. The copy is then implemented as a full run of the same flow, with the same outline, pin, macro and grid scripts. The peak-rate netlist was synthesized and placed on the base floorplan before the outline was frozen. It fills the outline to 54.6% by the plan's definition, the specification's "about 55%".
+The peak-rate revision is a patch, ``eco/peak_rate.patch``, which ``make peak-src`` applies to a copy of the committed tree in ``build/peak/src``. It adds a peak bucket to the policer and to the reference model, and the cases of the copy are generated from the patched model. The copy is then implemented as a full run of the same flow, with the same outline, pin, macro and grid scripts. The peak-rate netlist was synthesized and placed on the base floorplan before the outline was frozen. It filled the outline to 54.6% by the plan's definition, and the peak-rate netlist of release 1.1 fills it to 54.5%, the specification's "about 55%".
 
 Release 1.1
 ~~~~~~~~~~~

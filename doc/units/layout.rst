@@ -41,9 +41,9 @@ Each rule bank stacks two face-to-face pairs of macros around a 70 um channel. A
 
 The floorplan check holds every site to 65 % density on the scan netlist, so that the clock tree and the repairs still fit. In the first outline, sized from the interim netlist, the full RTL filled its sites to 70.6 to 78.1 % (layout 9), and that is why the outline grew to its present size.
 
-The peak-rate netlist is 68,000 um2 larger, and in this outline it first filled the match site to 66.8 % and the bridge band to 68.1 %, while the east end of the queue site under the notch stayed half empty. The placer will not spread cells thinner than 0.68 here, and the crowded sites take up their share at that density. So during placement narrow soft blockages (screens), 4.8 um wide, cross the match site and the bridge band every 50 um and the parser band every 100 um. They keep 9.6 % and 4.8 % of those rows free of the netlist's cells, and the excess moves towards the queue site. The clock-tree hook takes the screens away, and the tree, the repairs, the spare cells and the decap cells then use those rows. ``runs/04_closure.rst`` records the three attempts that led to this.
+The peak-rate netlist of release 1.0 was 68,000 um2 larger, and in this outline it first filled the match site to 66.8 % and the bridge band to 68.1 %, while the east end of the queue site under the notch stayed half empty. The placer will not spread cells thinner than 0.68 here, and the crowded sites take up their share at that density. So during placement narrow soft blockages (screens), 4.8 um wide, cross the match site and the bridge band every 50 um and the parser band every 100 um. They keep 9.6 % and 4.8 % of those rows free of the netlist's cells, and the excess moves towards the queue site. The clock-tree hook takes the screens away, and the tree, the repairs, the spare cells and the decap cells then use those rows. ``runs/04_closure.rst`` records the three attempts that led to this. The base revision keeps these screens, since its layout is that of release 1.0. The peak-rate netlist of release 1.1 placed the match site at 65.6 % behind them, so the peak-rate revision of release 1.1 screens its match site every 40 um (``PEAK_SCREEN_PITCH`` in ``eco/peak.mk``), which keeps 12 % of those rows free.
 
-.. list-table:: Site density on the scan netlist (%), with screens
+.. list-table:: Site density on the scan netlist (%), with screens, in the ``make signoff`` run of commit 4302716
    :header-rows: 1
    :widths: 40 30 30
 
@@ -52,16 +52,16 @@ The peak-rate netlist is 68,000 um2 larger, and in this outline it first filled 
      - Peak-rate revision
    * - Parser
      - 58.3
-     - 63.8
+     - 63.1
    * - Match
      - 58.4
-     - 64.4
+     - 62.8
    * - Register bridge
      - 58.6
-     - 64.3
+     - 63.2
    * - Queue
      - 57.5
-     - 61.1
+     - 62.0
 
 The notch is obstructed on every layer up to TopMetal1, since the global router would otherwise take the notch's bounding box for routing. Where the pop and backlog pins meet the notch edges, the obstructions start 0.3 um inside the notch. The router counts a pin that abuts an obstruction as a short, and an early detailed route (layout 2) left 826 such markers. A gap of 0.3 um clears the spacing of 0.21 um but is too narrow for a wire.
 
