@@ -1,0 +1,20 @@
+# CQM layout constraints of the 135 MHz speed grade: function clocks with
+# scan_en and test_mode free
+
+set core_period 7.40
+set ctl_period 20.0
+set hdr_budget 3.70
+set pop_budget 2.60
+set bklg_budget 2.98
+set wire_bound 7.40
+source [file join [file dirname [info script]] cqm_clocks.sdc]
+source [file join [file dirname [info script]] cqm_ports.sdc]
+
+# Synthesis and layout see the shift and reset-bypass paths as well as the
+# function ones, so hold repair also covers the scan chains. The two test pins
+# are static during a test: we clock them from core_clk only so that their
+# trees count as constrained, keep those trees within one core period and cut
+# their hold checks.
+set_input_delay -clock core_clk 0.0 [get_ports {scan_en test_mode}]
+set_max_delay $wire_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
