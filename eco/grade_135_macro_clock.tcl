@@ -1,0 +1,194 @@
+# 135 MHz grade: an early clock branch for the queue macros, built after the
+# clock tree as a designed offset.
+#
+# A read of the 512x64 queue macros takes 6.4 to 7.1 ns from clock to output
+# at the slow corner, and its capture flops need 0.29 to 0.34 ns of setup and
+# 0.26 ns of uncertainty: at 7.40 ns the read fails if the macro sees the
+# clock when its capture flops do. The macros' address and data pins have
+# time to spare, so the macros are clocked ahead of their capture flops.
+#
+# The base flow has hung each macro's clock pin on a leaf net of its capture
+# flops. Here, with the tree built and the constraints read again:
+#  1. the worst setup slack of each macro's read data at its capture flops is
+#     taken from the timer, with that leaf connection: the Liberty figures of
+#     the placed design (clock to output at the pin's slew and load, flop
+#     setup, uncertainty, derates). The clock must reach the macro earlier by
+#     what that slack lacks, plus EARLY_CLOCK_MARGIN for the routes still to
+#     come: that is the target arrival at the macro's clock pin.
+#  2. the tree nets above that leaf, up to the root, are the taps. For each,
+#     a buffer is placed beside the tap net's driver and drives the macro's
+#     clock pin on a net of its own, so the rest of the tree keeps its loads
+#     but for one buffer input, and the arrival at the clock pin is timed.
+#  3. the latest tap that still meets the target is kept; with none, the
+#     earliest. The figures of every tap are printed.
+#
+# Settings: EARLY_CLOCK_MASTER (the macro), EARLY_CLOCK_MARGIN (ns).
+
+set early_block [ord::get_db_block]
+set early_db [ord::get_db]
+set early_dbu [$early_block getDbUnitsPerMicron]
+set early_master_name $::env(EARLY_CLOCK_MASTER)
+set early_margin $::env(EARLY_CLOCK_MARGIN)
+set early_fanout_limit 8
+
+# the buffer and its output pin's name
+proc early_buffer_master {length_um} {
+  set name [expr {$length_um < 400 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  return [[ord::get_db] findMaster $name]
+}
+
+# the driver instance of a net, or "" for a port or a net without one
+proc early_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc early_inputs {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# the tree nets from a leaf net up to the root, each with its driver
+proc early_taps {leaf} {
+  set taps {}
+  set net $leaf
+  while {$net ne "NULL"} {
+    set driver [early_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend taps $net
+    set net [[$driver findITerm A] getNet]
+  }
+  return $taps
+}
+
+proc early_pin {inst pin} {
+  return [get_pins "[$inst getName]/$pin"]
+}
+
+# worst setup and hold slack of the read data at the capture flops, and the
+# capture flops' clock pins
+proc early_captures {inst} {
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend flops [$load getInst]
+      }
+    }
+  }
+  return $flops
+}
+
+proc early_slacks {flops} {
+  set setup {}
+  set hold {}
+  foreach flop $flops {
+    set d [early_pin $flop D]
+    lappend setup [get_property $d slack_max]
+    lappend hold [get_property $d slack_min]
+  }
+  return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
+}
+
+proc early_capture_arrival {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [get_property [early_pin $flop CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+set early_count 0
+foreach inst [$early_block getInsts] {
+  if {[[$inst getMaster] getName] ne $early_master_name} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+  set leaf [$clock_pin getNet]
+  if {$leaf eq "NULL"} {
+    error "$name/A_CLK has no clock net"
+  }
+  set flops [early_captures $inst]
+  if {![llength $flops]} {
+    error "$name has no capture flops on its read data"
+  }
+
+  # 1. the need, with the macro on its capture flops' leaf
+  set leaf_arrival [get_property [early_pin $inst A_CLK] arrival_max_rise]
+  lassign [early_slacks $flops] leaf_setup leaf_hold
+  set capture [early_capture_arrival $flops]
+  set target [expr {$leaf_arrival + $leaf_setup - $early_margin}]
+  utl::info FLW 920 [format "%s: on leaf %s the clock arrives at %.3f ns, the capture flops at %.3f ns (mean); read setup slack %+.3f ns, so the clock must arrive by %.3f ns (margin %.2f ns), %.3f ns before the capture flops" \
+    $name [$leaf getName] $leaf_arrival $capture $leaf_setup $target $early_margin [expr {$capture - $target}]]
+
+  # 2. each tap above the leaf
+  $clock_pin disconnect
+  lassign [lrange [$clock_pin getAvgXY] 1 2] pin_x pin_y
+  set branch [odb::dbNet_create $early_block "early_clock_$early_count"]
+  $branch setSigType CLOCK
+  $clock_pin connect $branch
+  set results {}
+  foreach tap [lrange [early_taps $leaf] 1 end] {
+    if {[early_inputs $tap] >= $early_fanout_limit} {
+      utl::info FLW 921 "$name: tap [$tap getName] has no load to spare"
+      continue
+    }
+    lassign [[early_driver $tap] getLocation] x y
+    set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($early_dbu)}]
+    set buffer [odb::dbInst_create $early_block [early_buffer_master $length] "early_clock_buffer_$early_count"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $branch
+    estimate_parasitics -placement
+    set arrival [get_property [early_pin $inst A_CLK] arrival_max_rise]
+    lassign [early_slacks $flops] setup hold
+    utl::info FLW 922 [format "%s: tap %s, %.0f um away: clock at %.3f ns, %.3f ns before the capture flops; read setup %+.3f ns, hold %+.3f ns" \
+      $name [$tap getName] $length $arrival [expr {$capture - $arrival}] $setup $hold]
+    lappend results [list $tap $arrival $length]
+    odb::dbInst_destroy $buffer
+  }
+  if {![llength $results]} {
+    error "$name: no tap above leaf [$leaf getName] has a load to spare"
+  }
+
+  # 3. the latest tap that meets the target, else the earliest
+  set meeting [lsort -real -index 1 -decreasing [lmap r $results {if {[lindex $r 1] <= $target} {set r} else continue}]]
+  set chosen [expr {[llength $meeting] ? [lindex $meeting 0] : [lindex [lsort -real -index 1 $results] 0]}]
+  lassign $chosen tap arrival length
+  lassign [[early_driver $tap] getLocation] x y
+  set buffer [odb::dbInst_create $early_block [early_buffer_master $length] "early_clock_buffer_$early_count"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm X] connect $branch
+  estimate_parasitics -placement
+  set arrival [get_property [early_pin $inst A_CLK] arrival_max_rise]
+  set capture [early_capture_arrival $flops]
+  lassign [early_slacks $flops] setup hold
+  utl::info FLW 923 [format "%s: early branch from %s through %s (%s): clock at %.3f ns, capture flops at %.3f ns, designed offset %.3f ns (target %.3f ns); read setup %+.3f ns, hold %+.3f ns" \
+    $name [$tap getName] [$buffer getName] [[$buffer getMaster] getName] $arrival $capture [expr {$capture - $arrival}] \
+    [expr {$capture - $target}] $setup $hold]
+  if {![llength $meeting]} {
+    utl::warn FLW 924 "$name: no tap meets the target; the earliest is kept"
+  }
+  incr early_count
+}
+if {!$early_count} {
+  error "no instance of $early_master_name for an early clock branch"
+}
