@@ -17,6 +17,7 @@ include flow/scan.mk
 include tb/xcheck.mk
 include eco/peak.mk
 include eco/release.mk
+include eco/grade_135.mk
 
 SIGNOFF_THREADS ?= 7
 CI_CHECKS ?= lock,design,bench,coverage,mutants

@@ -1,0 +1,35 @@
+# 135 MHz speed grade (level cqm_135): the release-1.1 RTL of the base
+# revision laid out again at a core period of 7.40 ns, in a copy of the
+# committed tree with eco/grade_135.patch applied, built by the same make
+# targets with its output in build/g135. The patch points the copy's flow at
+# the grade's constraints and adds its own settings; the scripts of cqm and
+# cqm_peak stay as they are.
+
+G135_DIR := $(BUILD)/g135
+G135_SRC := $(G135_DIR)/src
+G135_PATCH := eco/grade_135.patch
+G135_THREADS ?= 4
+
+.PHONY: g135-src
+
+g135-src:
+	$(call patched_copy,$(G135_SRC),$(G135_PATCH),true)
+
+G135_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(G135_PATCH) eco/grade_135_macro_clock.tcl constraints),-dirty)
+G135_MAKE = $(MAKE) --no-print-directory -C $(G135_SRC) BUILD=.. FLOW_THREADS=$(G135_THREADS) BACKEND_THREADS=$(G135_THREADS) \
+  LAYOUT_SOURCE=flow COMMIT=$(G135_COMMIT)
+
+# the flow targets of the copy, each as g135-TARGET
+G135_FLOW := synth floorplan global-place place place-timing trial-route check-floorplan equiv \
+             cts global-route route final gds views check-lef timing-reports clock-report scan-sim xcheck \
+             power-sources
+G135_FLOW_TARGETS := $(addprefix g135-,$(G135_FLOW))
+
+.PHONY: $(G135_FLOW_TARGETS) g135-compare
+
+$(G135_FLOW_TARGETS): g135-%: g135-src
+	$(G135_MAKE) $*
+
+# pins, pin order, macros, outline and supply grid against the base layout
+g135-compare:
+	$(MAKE) --no-print-directory compare-revisions COMPARE_PEAK=$(G135_DIR)/flow/final.def
