@@ -33,3 +33,22 @@ $(G135_FLOW_TARGETS): g135-%: g135-src
 # pins, pin order, macros, outline and supply grid against the base layout
 g135-compare:
 	$(MAKE) --no-print-directory compare-revisions COMPARE_PEAK=$(G135_DIR)/flow/final.def
+
+# Site densities through the stages: the floorplan check on the placed design,
+# after the tree and its repairs, and after the repairs of global routing
+G135_RESULTS := $(G135_DIR)/flow/orfs/results/ihp-sg13g2/cqm/base
+G135_STAGE_DEFS := $(G135_DIR)/flow/cts.def $(G135_DIR)/flow/global_route.def
+
+$(G135_DIR)/flow/cts.def: $(G135_RESULTS)/4_cts.odb
+	$(call SAVE_DEF,$<,$@)
+
+$(G135_DIR)/flow/global_route.def: $(G135_RESULTS)/5_1_grt.odb
+	$(call SAVE_DEF,$<,$@)
+
+.PHONY: g135-check-stages
+
+g135-check-stages: g135-src $(G135_STAGE_DEFS)
+	echo "== placed"; $(G135_MAKE) check-floorplan CHECK_DEF=../flow/placed.def
+	for stage in cts global_route; do \
+	  echo "== $$stage"; AFTER_TREE=1 $(G135_MAKE) check-floorplan CHECK_DEF=../flow/$$stage.def || exit 1; \
+	done

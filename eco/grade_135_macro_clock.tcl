@@ -192,3 +192,5 @@ foreach inst [$early_block getInsts] {
 if {!$early_count} {
   error "no instance of $early_master_name for an early clock branch"
 }
+# supply pins of the new buffers
+global_connect
