@@ -1,7 +1,16 @@
 diff --git a/flow/backend.mk b/flow/backend.mk
-index f233fc5..454a3e9 100644
+index f233fc5..02d0201 100644
 --- a/flow/backend.mk
 +++ b/flow/backend.mk
+@@ -22,7 +22,7 @@ endef
+ .PHONY: FORCE cts global-route route final gds views picture clock-report power-sources
+ 
+ # clock tree, with the repair after it
+-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route_rc.tcl flow/cts.tcl flow/spares.tcl flow/post_cts.tcl $(SDC_FILES),libraries and parasitics|clock tree))
++$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route_rc.tcl flow/cts.tcl flow/spares.tcl flow/post_cts.tcl eco/grade_135_macro_clock.tcl $(SDC_FILES),libraries and parasitics|clock tree))
+ $(STAMPS)/cts.sum: $(FLOW_DIR)/placed.def
+ 
+ cts: $(RESULTS)/4_cts.odb
 @@ -76,7 +76,7 @@ clock-report: $(FLOW_DIR)/clock_report.txt
  $(FLOW_DIR)/clock_report.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cqm_$(corner).spef) scripts/clock_report.tcl
  	rm -f $@ $@.new
