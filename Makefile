@@ -19,7 +19,7 @@ include eco/peak.mk
 include eco/release.mk
 include eco/grade_135.mk
 
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 5
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: help ci ci-function model-tools signoff layouts
@@ -44,18 +44,22 @@ ci-function:
 
 ci: cases-check ci-function flow-ci
 
-# Both revisions from a clean checkout to GDS and views, the sign-off command
-# on each, and the project's own checks. The two layouts are built side by
-# side, and so are the two sign-off runs, which took 26 GB together at their
-# peak. A failing step does not stop the others, and the last line names those
-# that failed.
+# Every level from a clean checkout to GDS and views, the sign-off command on
+# each, and the project's own checks. The three layouts are built side by
+# side, and so are the three sign-off runs, five threads each (two of them
+# took 26 GB together at their peak). The checksums of the release-1.0 and
+# release-1.1 peak-rate layouts are checked again after all layouts are
+# built. A failing step does not stop the others, and the last line names
+# those that failed.
 OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               peak-check-floorplan peak-check-lef peak-clock-report peak-scan-sim peak-xcheck \
-              compare-revisions
+              compare-revisions \
+              g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
+              r10-check peak-check-frozen
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-LEVELS := cqm cqm_peak
+LEVELS := cqm cqm_peak cqm_135
 
-.PHONY: base-layout peak-layout release
+.PHONY: base-layout peak-layout g135-layout release
 
 base-layout:
 	$(MAKE) -j1 synth eco-layout power-sources views eco-timing-routed
@@ -63,8 +67,11 @@ base-layout:
 peak-layout:
 	$(MAKE) -j1 peak-final peak-gds peak-views
 
+g135-layout:
+	$(MAKE) -j1 g135-final g135-views
+
 layouts:
-	$(MAKE) -j2 base-layout peak-layout
+	$(MAKE) -j3 base-layout peak-layout g135-layout
 
 # $(call signoff_levels,OPTIONS,LOG PREFIX): every level side by side, then
 # each verdict; fails if any level failed

@@ -58,25 +58,44 @@ foreach clock [all_clocks] {
     lappend late $high
     lappend middle [expr {($low + $high) / 2}]
   }
-  # each SRAM clock pin against the capture flops of its read data
+  # each SRAM clock pin against the capture flops of its read data, with the
+  # worst setup and hold slack of the reads at this corner
   set sram_offsets {}
+  set sram_lines {}
   foreach pin [get_pins -quiet */A_CLK] {
     if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
       continue
     }
     set macro [get_property [get_cells -of_objects $pin] full_name]
     set captures {}
+    set setup {}
+    set hold {}
     foreach data [get_pins -quiet $macro/A_DOUT*] {
       foreach load [get_pins -quiet -of_objects [get_nets -of_objects $data] -filter "direction == input"] {
         set flop [get_property [get_cells -of_objects $load] full_name]
         foreach clock_pin [get_pins -quiet $flop/CLK] {
           lappend captures [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2}]
+          lappend setup [get_property $load slack_max]
+          lappend hold [get_property $load slack_min]
         }
       }
     }
     if {[llength $captures]} {
       set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
       lappend sram_offsets [expr {$arrival - [mean $captures]}]
+      # the macro's own inputs: enables, and address and data
+      set enables {}
+      foreach enable [get_pins -quiet [list $macro/A_MEN $macro/A_WEN $macro/A_REN]] {
+        lappend enables [get_property $enable slack_max]
+      }
+      set inputs {}
+      foreach input [get_pins -quiet [list $macro/A_ADDR* $macro/A_DIN*]] {
+        lappend inputs [get_property $input slack_max]
+      }
+      lappend sram_lines [format "  %-40s clock %.3f ns, capture flops %.3f ns, offset %+.3f ns, read setup %+.3f ns, hold %+.3f ns; setup of enables %+.3f ns, address and data %+.3f ns" \
+        $macro $arrival [mean $captures] [expr {$arrival - [mean $captures]}] \
+        [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold] \
+        [tcl::mathfunc::min {*}$enables] [tcl::mathfunc::min {*}$inputs]]
     }
   }
   set insertion [tcl::mathfunc::max {*}$late]
@@ -94,6 +113,10 @@ foreach clock [all_clocks] {
   }
   puts $report $line
   puts $line
+  foreach sram_line $sram_lines {
+    puts $report $sram_line
+    puts $sram_line
+  }
 }
 close $report
 
