@@ -54,7 +54,7 @@ ci: cases-check ci-function flow-ci
 OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               peak-check-floorplan peak-check-lef peak-clock-report peak-scan-sim peak-xcheck \
               compare-revisions \
-              g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
+              g135-bench g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
               r10-check peak-check-frozen
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 LEVELS := cqm cqm_peak cqm_135
