@@ -39,8 +39,8 @@ proc mean {values} {
 }
 
 # Latencies at the rising clock edge, with the derates: the insertion delay is
-# the latest late arrival at a register, the skew the spread of the
-# registers' arrivals midway between early and late.
+# the latest late arrival at a flop, the skew the spread of the flops'
+# arrivals midway between early and late.
 set report [open $::env(REPORT) a]
 set failed 0
 foreach clock [all_clocks] {
@@ -49,7 +49,8 @@ foreach clock [all_clocks] {
   set late {}
   set middle {}
   foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
-    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    # clock gates, and the SRAMs, which have lines of their own below
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]] || [string match */A_CLK [get_full_name $pin]]} {
       continue
     }
     set low [get_property $pin arrival_min_rise]
