@@ -19,7 +19,8 @@ include eco/peak.mk
 include eco/release.mk
 include eco/grade_135.mk
 
-SIGNOFF_THREADS ?= 5
+SIGNOFF_THREADS ?= 7
+SIGNOFF_PARALLEL ?= 2
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: help ci ci-function model-tools signoff layouts
@@ -46,11 +47,11 @@ ci: cases-check ci-function flow-ci
 
 # Every level from a clean checkout to GDS and views, the sign-off command on
 # each, and the project's own checks. The three layouts are built side by
-# side, and so are the three sign-off runs, five threads each (two of them
-# took 26 GB together at their peak). The checksums of the release-1.0 and
-# release-1.1 peak-rate layouts are checked again after all layouts are
-# built. A failing step does not stop the others, and the last line names
-# those that failed.
+# side. The sign-off runs go two at a time, seven threads each: two took
+# 26 GB together at their peak, and one alone 15 GB. The checksums of the
+# release-1.0 and release-1.1 peak-rate layouts are checked again after all
+# layouts are built. A failing step does not stop the others, and the last
+# line names those that failed.
 OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               peak-check-floorplan peak-check-lef peak-clock-report peak-scan-sim peak-xcheck \
               compare-revisions \
@@ -73,25 +74,34 @@ g135-layout:
 layouts:
 	$(MAKE) -j3 base-layout peak-layout g135-layout
 
-# $(call signoff_levels,OPTIONS,LOG PREFIX): every level side by side, then
-# each verdict; fails if any level failed
+# $(call signoff_levels,OPTIONS,LOG PREFIX): the levels, SIGNOFF_PARALLEL at a
+# time, then each level's verdict. LEVEL in OPTIONS stands for the level's
+# name. Exits 0 when every level says SIGNOFF PASS, 2 when the others only
+# have pending items (SIGNOFF OPEN), and 1 otherwise.
 define signoff_levels
 mkdir -p $(SIGNOFF_LOGS); \
+printf '%s\n' $(LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL \
+  sh -c 'signoff run signoff/LEVEL.toml -j $(SIGNOFF_THREADS) $(1) > $(SIGNOFF_LOGS)/$(2)LEVEL.log 2>&1'; \
+status=0; \
 for level in $(LEVELS); do \
-  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(1) > $(SIGNOFF_LOGS)/$(2)$$level.log 2>&1 & \
+  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(2)$$level.log 2> /dev/null); echo "$$verdict"; \
+  case "$$verdict" in \
+    "SIGNOFF PASS $$level:"*) ;; \
+    "SIGNOFF OPEN $$level:"*) [ $$status = 1 ] || status=2 ;; \
+    *) echo "$$level: no verdict of SIGNOFF PASS or OPEN"; status=1 ;; \
+  esac; \
 done; \
-status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-for level in $(LEVELS); do tail -n 1 $(SIGNOFF_LOGS)/$(2)$$level.log; done; \
 exit $$status
 endef
 
 signoff: layouts
-	@failed=""; \
-	( $(call signoff_levels,,) ) || failed="$$failed signoff"; \
+	@failed=""; open=""; \
+	( $(call signoff_levels,,) ); case $$? in 0) ;; 2) open=" signoff" ;; *) failed=" signoff" ;; esac; \
 	for step in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAILED:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "MAKE SIGNOFF OPEN: pending items in a level, every own check passed"; exit 2; fi; \
 	echo "MAKE SIGNOFF PASSED"
 
 # The release bars on the layouts that make signoff built
 release:
-	@( $(call signoff_levels,--release --out $(BUILD)/signoff/release-$$level,release-) ) && echo "RELEASE PASSED" || { echo "RELEASE FAILED"; exit 1; }
+	@( $(call signoff_levels,--release --out $(BUILD)/signoff/release-LEVEL,release-) ) && echo "RELEASE PASSED" || { echo "RELEASE FAILED"; exit 1; }
