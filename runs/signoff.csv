@@ -19,6 +19,18 @@ cqm,setup_slack_ns,1.12817
 cqm,synth_cells,40711
 cqm,timed_endpoints,48218
 cqm,wire_length_um,5.24234e+06
+cqm_135,cell_area_um2,1.04012e+06
+cqm_135,core_area_um2,3.57239e+06
+cqm_135,die_area_um2,3.6317e+06
+cqm_135,excepted_endpoints,8768
+cqm_135,exceptions,10
+cqm_135,hold_slack_ns,0.076665
+cqm_135,max_delays_ns,7.4
+cqm_135,period_ns,7.4
+cqm_135,setup_slack_ns,0.350126
+cqm_135,synth_cells,40888
+cqm_135,timed_endpoints,48206
+cqm_135,wire_length_um,5.22521e+06
 cqm_peak,bench_frame_cycles,16
 cqm_peak,bench_frame_cycles_commits,16.31
 cqm_peak,bench_pop_latency_cycles,5
