@@ -66,4 +66,5 @@ g135-bench: scripts/ack_window.py
 	for run in $(BENCH_RUNS); do \
 	  $(G135_BENCH_DIR)/cqm_tb_sim +test=$$run +period_ns=$(G135_PERIOD_NS) +error_limit=1000000 > $(G135_BENCH_DIR)/$$run.log 2>&1; \
 	done
+	grep -h '^FIGURE' $(addprefix $(G135_BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS))) | sort -u
 	$(PYTHON) scripts/ack_window.py --logs $(G135_BENCH_DIR) $(BENCH_RUNS)
