@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second round of cases was raised later against the plan as it stood. The late change of release 1.1 had the same review. Each row gives the failing case, its severity, what changed, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are in ``tb/cqm_tb.sv``, layout runs in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second round of cases was raised later against the plan as it stood. The late change of release 1.1 and the 135 MHz grade of release 1.2 had the same review. Each row gives the failing case, its severity, what changed, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are in ``tb/cqm_tb.sv``, layout runs in ``runs/``.
 
 First round
 -----------
@@ -155,3 +155,48 @@ This review read the plan's release 1.1 section against the release-1.0 RTL, the
      - ``make model`` and ``make model-faults`` on ``model/queue_messages.m``. The counterexample is a directed step of the ``release`` run.
 
 Three minor remarks went into the plan without a row of their own. The peak-rate patch is renewed against the 1.1 sources, because it no longer applies at the ``CQM_ID`` lines. The ``REG_ID`` field is folded into the register read-back, so its gates were to come from the spare groups in the register bridge band. The read-back logic was placed above that band, so they come from the group nearest to it (``runs/07_eco_release_1_1.rst``). The change is judged as level ``cqm``, with the locked limits of that level as they are, because a sign-off configuration must include the locked limits of its own name.
+
+Release 1.2, 135 MHz grade
+--------------------------
+
+This review read the plan's section on the 135 MHz grade against the requirements, the plan as it stood and the kit's Liberty figures, and looked for faults against the budgets in function and scan shift. It found these sound: the queue manager's pointer loop (about +2.5 ns with a macro offset of 0.5 ns), the SRAM input hold at the fast corner (the need falls to about 0.19 ns), the scaled port budgets, the insertion limit with an early macro branch, and scan shift at 40 ns. It raised four serious faults and one minor one, its findings 19 to 23, which are rows 23 to 27 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The buckets refill per core cycle, R every 16 cycles. A flow set for 20 Mbit/s at 115 MHz (R = 89) is policed at 23.5 Mbit/s at 135 MHz, 17.4% over, while ``REG_ID`` reads the same in both grades and the plan said that software need not know the grade.
+     - serious
+     - The interface specification and the integration notes give the rate at both core clocks. The driver scales every rate by the core clock, which it takes from the chip's variant.
+     - Rate table of the integration notes at both clocks (section "135 MHz speed grade"). ``policer``, which measures the refill in cycles and is unchanged, since the testbench is locked for the grade.
+   * - 24
+     - An early macro branch or new site regions written into the shared clock-tree or floorplan scripts change the rebuilt release-1.0 layout. The ``[frozen]`` table of the release-1.1 change compares against that same rebuild, so it still passes. The peak-rate layout moves in the same way.
+     - serious
+     - The grade's settings stand in ``eco/grade_135.patch``, which ``make g135-TARGET`` applies to a copy of the tree in ``build/g135``, and in the grade's own files (its constraints, the macro clock script, its sign-off configuration). The scripts of ``cqm`` and ``cqm_peak`` are untouched. The rebuilt release-1.0 layout keeps its checksum, and the release-1.1 peak-rate layout gets one.
+     - Both checksums, checked by ``make signoff`` after all three layouts are built (``r10-check``, ``peak-check-frozen``; ``runs/09_grade_135.rst``).
+   * - 25
+     - A link-write enable registered next to its macro must be decided a cycle earlier, so it misses a pop that frees its target in that cycle, and a descriptor is lost or sent twice. Equivalence of a netlist with its RTL cannot see this, and the locked bench's short runs need not reach it.
+     - serious
+     - An RTL change for the grade is a patch in ``eco/`` that make applies to a copy. It runs in lockstep with the release-1.1 RTL, every output compared in every cycle from reset, under the bench's stimulus and long random traffic with both resets, and a patch of the queue pipeline goes through its Murphi model again. The grade has no RTL patch.
+     - None needed: the grade builds the release-1.1 RTL unchanged, since no path asked for an RTL step (``runs/09_grade_135.rst``). With a patch, the lockstep run and ``make model`` on the patched pipeline.
+   * - 26
+     - With outline and macros frozen, the plan's estimates left the sites near 66% before upsizing, and "a site that no longer fits moves" has nowhere to go. The base sites measure at most 58.6%, about six points below the budget.
+     - serious
+     - Each site is measured on the release-1.1 placement first and tracked through repair. A site that reaches 65% has its region redrawn within the fixed outline and macros, or its channels trimmed, before any RTL step.
+     - ``make g135-check-stages``: the floorplan check after placement, the tree and global routing. The sites read at most 59.7% on the scan netlist, and the grade's repairs take at most 2.6 points more of a site than the base's at the same stage (``runs/09_grade_135.rst``).
+   * - 27
+     - The capture flops are scan flops with 0.29 to 0.34 ns of setup at the slow corner, so the worst queue macro read needs 7.67 ns plus about 0.1 ns of derate on the macro branch against 7.40 ns, and an offset of 0.3 ns falls short. The enables timed at placement left out ``A_REN``.
+     - minor
+     - The offset is derived from the timer's read slack on the placed design, with the macro on its capture leaf and 0.25 ns in hand, and built after the tree from a tap higher in the tree through a buffer of its own, with every tap's figures printed. Before the tree the macros' clock pins carry an ideal latency of -0.45 ns. ``A_REN`` is timed at placement with ``A_MEN`` and ``A_WEN``, and the capture hold at the fast corner is reported.
+     - ``make g135-clock-report``: offsets of 0.50 and 0.36 ns at the slow corner, read setup +0.452 and +0.353 ns, capture hold +1.977 and +2.086 ns at the fast corner, enables at least +1.8 ns (``runs/09_grade_135.rst``).
+   * - 28
+     - Found in the first sign-off run of ``cqm_135``, not by the review: the testbench expects every register acknowledge 8 to 10 control edges after the request, a window worked out for a 115 MHz core clock. At 7.40 ns the four core cycles of the crossing take 5.2 ns less, and some acknowledges come after 7 edges, so every run of the locked bench fails on the unchanged RTL, and coverage, mutants, gate simulation, power and drop of ``cqm_135`` are not judged by sign-off.
+     - serious
+     - None in the bench, which is locked for this release: the bench items of ``cqm_135`` stand in ``tb/pending`` with this reason. The RTL is not changed to meet a window of the other clock. The interface specification gives the window at both clocks (7 to 10 edges at 135 MHz).
+     - ``make g135-bench``: the twelve runs at 7.40 ns with the error limit lifted, each of which must end its script with no error but acknowledges one edge early (``scripts/ack_window.py``; it fails on the release-1.0 RTL). The bench's window is to be widened when the bench may change.

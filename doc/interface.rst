@@ -21,7 +21,7 @@ Every output that switches is driven from a flop at the block boundary. Every in
    * - ``core_clk``
      - in
      - 1
-     - Core clock, 115 MHz (8.70 ns)
+     - Core clock, 115 MHz (8.70 ns), or 135 MHz (7.40 ns) in the 135 MHz grade
    * - ``ctl_clk``
      - in
      - 1
@@ -123,6 +123,39 @@ Every output that switches is driven from a flop at the block boundary. Every in
      - 32, 32
      - Write and read data
 
+Speed grades
+~~~~~~~~~~~~
+
+The base revision is made in two speed grades, which differ only in the core clock and in the port budgets that follow from it. Function, cycle behaviour, ``REG_ID``, outline, pins and supply pins are the same in both. The peak-rate revision is made at 115 MHz only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 14 12 14 16
+
+   * - Grade
+     - Levels
+     - ``core_clk``
+     - Header stream
+     - Pop port
+     - Backlog bus
+     - Register port
+   * - 115 MHz
+     - ``cqm``, ``cqm_peak``
+     - 8.70 ns
+     - 4.35 ns
+     - 3.05 ns
+     - 3.50 ns
+     - 9.0 ns
+   * - 135 MHz
+     - ``cqm_135``
+     - 7.40 ns
+     - 3.70 ns
+     - 2.60 ns
+     - 2.98 ns
+     - 9.0 ns
+
+A budget is the input and output delay of the interface, counted from the mean clock arrival at the block's registers (the backlog bus is an output only). The register port's budget is on ``ctl_clk``, which runs at 50 MHz in both grades, and scan shifts at 25 MHz in both. Everything that this document counts in cycles is the same number of cycles in both grades, for example the pop latency of 4 or 5 cycles, 16 cycles per classified frame and one release a cycle. At 135 MHz each of these takes 115/135 of the time.
+
 Header stream
 -------------
 
@@ -215,7 +248,7 @@ Policer
 
 Each flow has a token bucket in flops. ``REG_POLICE_EN`` bit f turns policing of flow f on. An unpoliced flow's frames always conform.
 
-The bucket holds 24 bits of tokens, bytes in bits 23 to 8 and 1/256 byte in bits 7 to 0. A 4-bit counter, cleared by core reset, picks one flow each cycle, whose bucket is refilled to min(tokens + ``REG_RATE``, ``REG_BURST`` x 256). Each flow is therefore refilled every 16 cycles, and a rate R gives R x 115 MHz / (16 x 256) bytes per second. For example, R = 2,280 gives 64.0 MB/s (about 512 Mbit/s).
+The bucket holds 24 bits of tokens, bytes in bits 23 to 8 and 1/256 byte in bits 7 to 0. A 4-bit counter, cleared by core reset, picks one flow each cycle, whose bucket is refilled to min(tokens + ``REG_RATE``, ``REG_BURST`` x 256). Each flow is therefore refilled every 16 cycles, and a rate R gives R x f_core / 4,096 bytes per second, where f_core is the core clock. That is 115 MHz in the base and peak-rate revisions and 135 MHz in the 135 MHz grade. For example, R = 2,280 gives 64.0 MB/s (about 512 Mbit/s) at 115 MHz and 75.1 MB/s (about 601 Mbit/s) at 135 MHz. The same R polices 17.4% more traffic at 135 MHz. ``REG_ID`` reads the same in both grades, so software learns the core clock from the chip's variant and scales every rate by it.
 
 A frame of a policed flow conforms when the bucket's byte part is at least the frame's length. A conforming frame of a policed flow is debited by its length in the same cycle, so the next frame of that flow sees the debit. A frame that does not conform is released with cause 0 and is not debited. A conforming frame that the queue manager then releases stays debited. A write of ``REG_BURST`` also fills that flow's bucket to the new burst.
 
@@ -260,7 +293,7 @@ The register port is a four-phase handshake on ``ctl_clk``.
    * - 4
      - CQM lowers ``reg_ack``. The host may then start the next access.
 
-An access takes about four ``ctl_clk`` cycles plus four ``core_clk`` cycles for the crossing in each direction. A write of ``REG_RULE_CMD`` is acknowledged only when the command is complete, which can take a whole pass (64 cycles) plus the slot.
+An access takes about four ``ctl_clk`` cycles plus four ``core_clk`` cycles for the crossing in each direction. At 115 MHz ``reg_ack`` is first seen 8 to 10 ``ctl_clk`` edges after ``reg_req`` rises. In the 135 MHz grade the four core cycles take 5.2 ns less, under one control cycle, so the acknowledge can come one edge earlier, after 7 to 10 edges. A write of ``REG_RULE_CMD`` is acknowledged only when the command is complete, which can take a whole pass (64 cycles) plus the slot.
 
 Registers
 ~~~~~~~~~
@@ -397,8 +430,11 @@ Revision
    * - 1.1
      - 0x43514D11
      - 0x43514D12
+   * - 1.2, 135 MHz grade
+     - 0x43514D11
+     - not made
 
-The metal revision tells release 1.1, whose release port holds its offer as described above, from release 1.0, which offered each released handle for one cycle only. The layout revision tells whether the peak-rate registers exist.
+The metal revision tells release 1.1, whose release port holds its offer as described above, from release 1.0, which offered each released handle for one cycle only. The layout revision tells whether the peak-rate registers exist. The 135 MHz grade is the base revision of release 1.1 at a faster clock and reads as that revision.
 
 Rule commands
 ~~~~~~~~~~~~~

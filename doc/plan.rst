@@ -1,7 +1,7 @@
 CQM plan
 ========
 
-CQM is the upstream service-flow classifier and queue manager of the cable modem chip. It takes the first 64 bytes of every upstream frame from the LAN bridge, classifies the frame against 192 rules into one of 16 service flows, polices it against that flow's token bucket, and queues its descriptor on the flow's linked list until the burst builder pops it. It is built flat in IHP SG13G2 at 115 MHz, in an L-shaped outline whose missing northeast quarter holds the burst builder's frame buffers.
+CQM is the upstream service-flow classifier and queue manager of the cable modem chip. It takes the first 64 bytes of every upstream frame from the LAN bridge, classifies the frame against 192 rules into one of 16 service flows, polices it against that flow's token bucket, and queues its descriptor on the flow's linked list until the burst builder pops it. It is built flat in IHP SG13G2 at 115 MHz, in an L-shaped outline whose missing northeast quarter holds the burst builder's frame buffers. From release 1.2 the base revision is also made at 135 MHz in the same outline.
 
 What the block does at its ports and registers is in the interface specification. This document is the specification of how it does it: the units and their pipelines, the clocks and resets, the test structures, the floorplan, and the sizes and margins behind them.
 
@@ -157,6 +157,113 @@ The release-1.0 base layout had been handed off, so the base revision of release
 Only the nets that the change touches are rerouted, on Metal1 to Metal3 and their vias, and Metal4 and above are held. The router's incremental mode on a routed database also moves untouched neighbours and clock trunks, whatever their wire type, so we hold the untouched wiring explicitly as special wiring in a session read from the DEF, route the changed nets alone and splice them in. The change keeps the level name ``cqm`` and its locked limits. Its sign-off holds the base layers, pins, outline and held masks to the rebuilt release-1.0 layout in a ``[frozen]`` table, checks equivalence against the resynthesized 1.1 RTL, and runs every other check as before.
 
 The peak-rate revision of release 1.1 takes the same RTL change as a full run in the same outline, pins, macros and grid, with the peak-rate patch renewed against the 1.1 sources.
+
+Release 1.2, the 135 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip variant runs the core clock at 135 MHz, so release 1.2 lays out the base revision of release 1.1 again for a core period of 7.40 ns, as level ``cqm_135``. Function, cycle behaviour, ``REG_ID``, outline, pins and supply pins stay those of release 1.1, so the chip takes the faster block without touching its floorplan. The control clock stays at 50 MHz and scan shift at 25 MHz. The levels ``cqm`` and ``cqm_peak`` stay as they are, and there is no peak-rate grade at 135 MHz.
+
+Everything the block counts in core cycles runs 135/115 faster in real time. The neighbours count in the same cycles, but the policer's rate is a real-time figure, and a bucket is refilled by ``REG_RATE`` every 16 cycles. The same R polices 17.4% more traffic at 135 MHz, and ``REG_ID`` cannot tell the grades apart. So the driver scales every rate by the core clock, which it learns from the chip's variant, and the interface specification gives the rate at both clocks.
+
+The budgets keep the base revision's shares of the period, because the neighbours run on the same clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Budget
+     - 115 MHz
+     - 135 MHz
+     - Reason
+   * - Core period
+     - 8.70 ns
+     - 7.40 ns
+     -
+   * - Core uncertainty, setup and hold
+     - 0.26 and 0.05 ns
+     - 0.26 and 0.05 ns
+     - Same clock source
+   * - Header stream, in and out
+     - 4.35 ns
+     - 3.70 ns
+     - Half the period
+   * - Pop port, in and out
+     - 3.05 ns
+     - 2.60 ns
+     - 35% of the period
+   * - Backlog bus, out
+     - 3.50 ns
+     - 2.98 ns
+     - 40% of the period
+   * - Register port, on ``ctl_clk``
+     - 9.0 ns
+     - 9.0 ns
+     - Control clock unchanged
+   * - Clock insertion delay
+     - 3.0 ns
+     - 3.0 ns
+     - The burst builder is balanced to it
+   * - Static drop per rail
+     - 3%
+     - 3%
+     -
+
+Power has no target. It rises with the clock, and 95.1 mW scaled by 135/115 gives about 112 mW on the workload (estimate).
+
+Where the time goes
+^^^^^^^^^^^^^^^^^^^
+
+The base layout has +1.128 ns of setup slack at 8.70 ns. The period shrinks by 1.30 ns, so every path with less than 1.30 ns of slack today fails unless it changes. The ones to watch are the rule word's trip to the comparators, the comparators and merge, the policer's one-cycle check and debit, and the register read-back.
+
+The floor is set by the queue macros. A 512x64 read at the slow corner adds up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Time (ns)
+   * - Clock to output, from the Liberty
+     - 6.42 to 6.73
+   * - The same with 5% late derate
+     - 6.74 to 7.07
+   * - Setup of the capture flop (a scan flop, ``sg13g2_sdfrbpq_1``)
+     - 0.29 to 0.34
+   * - Setup uncertainty
+     - 0.26
+   * - Total, against a period of 7.40
+     - 7.29 to 7.67
+
+The derate on the macros' own clock branch adds about 0.1 ns more. These reads close only if the queue macros see the clock about 0.45 to 0.5 ns before their capture flops do. We build that as a designed offset and report it. The macros' address and data pins can give the time. Their setup at the slow corner is negative (-0.07 to -0.94 ns), and the pointer loop from the capture flops into the address pins takes about 4 ns, which leaves about +2.5 ns at an offset of 0.5 ns. The early clock also shortens the hold need of the SRAM inputs, which falls to about 0.19 ns at the fast corner. At the fast corner a macro's clock to output is at least 1.85 ns, so the capture flops keep more than 1.3 ns of hold at 0.5 ns of offset.
+
+The enables are the exception. ``A_MEN``, ``A_WEN`` and ``A_REN`` need up to 0.97, 0.97 and 0.65 ns of setup, depending on slew, and the early clock takes 0.45 to 0.5 ns off the paths into them. So the enable paths are timed at placement, and an enable that is decided late in the cycle is driven from a flop next to its macro.
+
+A 64x64 read leaves 1.3 to 1.6 ns for wire and setup at 7.40 ns, so the rule banks' capture flops stay at the pins. Their macros' clock may be pulled in the same way if a report asks for it.
+
+Implementation
+^^^^^^^^^^^^^^
+
+The grade starts from the base flow, floorplan, grid, pins and macro placement of release 1.1, with new constraints (``constraints/cqm_135_func.sdc``, ``cqm_135_shift.sdc`` and ``cqm_135_layout.sdc``). ``make g135-TARGET`` applies ``eco/grade_135.patch`` to a copy of the tree and runs the flow's target there, with its output in ``build/g135``. The patch points the copy's flow at the grade's constraints and adds the early clock settings. The scripts of ``cqm`` and ``cqm_peak`` are not changed, so the rebuilt release-1.0 layout keeps its checksum, and the release-1.1 peak-rate layout gets one. Both are checked after each change of the grade.
+
+The early branch is built in two steps. Until the tree exists, the layout constraints give the queue macros' clock pins an ideal latency of -0.45 ns, so placement and its repairs see the planned offset. Once the tree stands, ``eco/grade_135_macro_clock.tcl`` takes each macro's worst read setup slack from the timer with the macro still on its capture flops' leaf, and derives the arrival that the macro needs with 0.25 ns in hand for the routes still to come. It then tries each tap higher in the tree, through a separate buffer, and keeps the latest tap that meets that arrival. Every tap's figures are printed. The offset is built by the clock-tree step, not left to the repair step.
+
+The first run stops at placement and lists every path group with negative slack at the slow corner, with scan flops, clock gates, OCV and uncertainty counted. We fix each group at its cause, in this order: the clock plan, placement (site positions, screens, the capture flops at the pins), sizing and buffering, and only then the RTL. An RTL change for the grade moves logic across a register stage without changing what any port sees in any cycle, needs a reason from a report, and is a patch in ``eco/`` that make applies to a copy, since ``rtl/`` holds release 1.1 as signed off. The grade has no RTL patch so far.
+
+The outline, pins, pin order and supply pins are frozen against the base layout, and the macros stay where they are unless a report shows that one must move. The site budget of 65% holds. The base sites read at most 58.6%, so the grade's upsizing and buffering have about six points in the worst site. We measure each site on the release-1.1 placement first and track it through the stages with ``make g135-check-stages``. A site that reaches the budget has its region redrawn within the fixed outline and macros, or its channels trimmed, and only then is the RTL step taken. Detailed routing starts only with no overflow and placed timing within about 5% of the period (0.37 ns).
+
+The first layout of the grade (``runs/09_grade_135.rst``) derived offsets of 0.28 and 0.37 ns from the placed design and built 0.36 and 0.51 ns. On the routed layout the queue macros' reads keep +0.35 and +0.45 ns of setup at the slow corner and about 2 ns of hold at the fast one, and the sites read at most 59.7% on the scan netlist at every stage.
+
+Verification
+^^^^^^^^^^^^
+
+The testbench and the generated cases are locked for this grade, and they must pass unchanged on the RTL and the netlists of ``cqm_135``. A fault found in them is listed and not mended while the grade is built, and a mutant that survives in new logic is listed too. Equivalence proves the ``cqm_135`` netlist equal to the RTL it was built from. Coverage and mutants are judged as at ``cqm``. The first sign-off run of the grade found such a fault: the bench's window for the register acknowledge, 8 to 10 control edges, holds only at 115 MHz, and at 7.40 ns some acknowledges come after 7. Its items stand in ``tb/pending``, and ``make g135-bench`` judges the runs at 7.40 ns against the window of that clock (design review, row 28).
+
+Equivalence cannot show that a retimed stage behaves like release 1.1 at the ports, and the locked bench may not reach the collisions that such a stage can break. For example, a link write decided a cycle earlier misses a pop that frees its target in that cycle. So an RTL patch, if one is made, runs in lockstep with the release-1.1 RTL, every output compared in every cycle from reset, under the bench's stimulus and long random traffic with both resets. A patch that touches the queue manager's pipeline goes through its Murphi model again.
+
+Release
+^^^^^^^
+
+``make signoff`` builds and judges the three levels from a clean clone, and ``make release`` must pass on all three. For ``cqm_135`` it cannot while the bench's acknowledge window stands, since the release bars allow no pending item. The views of ``cqm_135`` are built as for the other levels (``make g135-views``), with timing reports at 7.40 ns, and ``make g135-compare`` shows that its pins, pin order, outline and supply pins equal those of the base layout. The README gains the grade as a column of its targets table and a release 1.2 section.
 
 Verification
 ------------

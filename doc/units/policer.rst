@@ -23,9 +23,11 @@ one flow for refill, whose bucket becomes
 
     tokens = min(tokens + RATE, BURST x 256).
 
-Each flow is refilled once every 16 cycles, so a rate R adds R x 115 MHz /
-(16 x 256) bytes per second, about 28,076 R bytes per second (R = 2,280 gives
-64.0 MB/s). The sum is formed in 25 bits and cannot wrap.
+Each flow is refilled once every 16 cycles, so a rate R adds R x f_core /
+(16 x 256) bytes per second: about 28,076 R bytes per second at 115 MHz
+(R = 2,280 gives 64.0 MB/s) and 32,959 R at 135 MHz in the 135 MHz grade
+(75.1 MB/s for the same R). The unit counts cycles only; the driver scales R
+by the core clock. The sum is formed in 25 bits and cannot wrap.
 
 A frame of flow f with length L conforms when ``POLICE_EN`` bit f is 0, or
 when the bucket as it stands at the start of the cycle holds at least L whole
