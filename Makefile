@@ -23,7 +23,7 @@ SIGNOFF_THREADS ?= 7
 SIGNOFF_PARALLEL ?= 2
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: help ci ci-function model-tools signoff layouts
+.PHONY: help ci ci-function ci-g135 model-tools signoff layouts
 
 # the model checker comes from the distribution's packages
 model-tools:
@@ -43,7 +43,13 @@ help:
 ci-function:
 	signoff run signoff/cqm.toml -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 
-ci: cases-check ci-function flow-ci
+# the 135 MHz grade's configuration, and its bench at 7.40 ns against the
+# acknowledge window of that clock
+ci-g135:
+	signoff validate signoff/cqm_135.toml
+	$(MAKE) --no-print-directory g135-bench
+
+ci: cases-check ci-function flow-ci ci-g135
 
 # Every level from a clean checkout to GDS and views, the sign-off command on
 # each, and the project's own checks. The three layouts are built side by
