@@ -72,6 +72,20 @@ proc early_taps {leaf} {
   return $taps
 }
 
+# a buffer beside the tap's driver, from the tap to the branch, and the
+# estimates of the wires again
+proc early_hang {tap branch name length} {
+  set block [ord::get_db_block]
+  lassign [[early_driver $tap] getLocation] x y
+  set buffer [odb::dbInst_create $block [early_buffer_master $length] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm X] connect $branch
+  estimate_parasitics -placement
+  return $buffer
+}
+
 proc early_pin {inst pin} {
   return [get_pins "[$inst getName]/$pin"]
 }
@@ -150,12 +164,7 @@ foreach inst [$early_block getInsts] {
     }
     lassign [[early_driver $tap] getLocation] x y
     set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($early_dbu)}]
-    set buffer [odb::dbInst_create $early_block [early_buffer_master $length] "early_clock_buffer_$early_count"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm X] connect $branch
-    estimate_parasitics -placement
+    set buffer [early_hang $tap $branch "early_clock_buffer_$early_count" $length]
     set arrival [get_property [early_pin $inst A_CLK] arrival_max_rise]
     lassign [early_slacks $flops] setup hold
     utl::info FLW 922 [format "%s: tap %s, %.0f um away: clock at %.3f ns, %.3f ns before the capture flops; read setup %+.3f ns, hold %+.3f ns" \
@@ -171,13 +180,7 @@ foreach inst [$early_block getInsts] {
   set meeting [lsort -real -index 1 -decreasing [lmap r $results {if {[lindex $r 1] <= $target} {set r} else continue}]]
   set chosen [expr {[llength $meeting] ? [lindex $meeting 0] : [lindex [lsort -real -index 1 $results] 0]}]
   lassign $chosen tap arrival length
-  lassign [[early_driver $tap] getLocation] x y
-  set buffer [odb::dbInst_create $early_block [early_buffer_master $length] "early_clock_buffer_$early_count"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm X] connect $branch
-  estimate_parasitics -placement
+  set buffer [early_hang $tap $branch "early_clock_buffer_$early_count" $length]
   set arrival [get_property [early_pin $inst A_CLK] arrival_max_rise]
   set capture [early_capture_arrival $flops]
   lassign [early_slacks $flops] setup hold
