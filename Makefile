@@ -92,8 +92,8 @@ status=0; \
 for level in $(LEVELS); do \
   verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$(2)$$level.log 2> /dev/null); echo "$$verdict"; \
   case "$$verdict" in \
-    "SIGNOFF PASS $$level:"*) ;; \
-    "SIGNOFF OPEN $$level:"*) [ $$status = 1 ] || status=2 ;; \
+    "SIGNOFF PASS $$level:"* | "SIGNOFF PASS $$level "*) ;; \
+    "SIGNOFF OPEN $$level:"* | "SIGNOFF OPEN $$level "*) [ $$status = 1 ] || status=2 ;; \
     *) echo "$$level: no verdict of SIGNOFF PASS or OPEN"; status=1 ;; \
   esac; \
 done; \
