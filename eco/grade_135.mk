@@ -62,6 +62,7 @@ G135_PERIOD_NS := 7.40
 .PHONY: g135-bench
 
 g135-bench: scripts/ack_window.py
+	mkdir -p $(G135_BENCH_DIR)
 	$(MAKE) --no-print-directory bench-build BENCH_DIR=$(G135_BENCH_DIR)
 	for run in $(BENCH_RUNS); do \
 	  $(G135_BENCH_DIR)/cqm_tb_sim +test=$$run +period_ns=$(G135_PERIOD_NS) +error_limit=1000000 > $(G135_BENCH_DIR)/$$run.log 2>&1; \
