@@ -254,3 +254,17 @@ The figures of ``cqm`` and ``cqm_peak`` equal those of run 6. ``cqm_135`` failed
    final.def: OK
 
 The run's last line was nevertheless ``MAKE SIGNOFF FAILED: signoff``, with ``cqm_135: no verdict of SIGNOFF PASS or OPEN``: the make file took a verdict as open only when a colon followed the level's name, and sign-off writes ``SIGNOFF OPEN cqm_135 (not signed off):``. Commit ``09bf208`` reads both forms; fed run 7's three logs through a stand-in that prints them, it takes ``cqm_135`` as open, and a planted ``SIGNOFF FAIL`` line still fails. The check lines of the three levels are in ``runs/signoff_cqm.txt``, ``runs/signoff_cqm_peak.txt`` and ``runs/signoff_cqm_135.txt``.
+
+make release on run 7
+---------------------
+
+``make release`` ran on run 7's layouts from the same checkout, brought to commit ``09bf208`` for the verdict pattern (no layout input changed), and took 21 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS cqm: 33 passed; not applicable: levels
+   SIGNOFF PASS cqm_peak: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL cqm_135 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: rebuilt, levels, faults
+   RELEASE FAILED
+
+The release bars allow no pending item, so ``cqm_135`` fails there on the same items that ``tb/pending`` lists for the bench's acknowledge window, and on nothing else. ``cqm`` and ``cqm_peak`` pass the release bars as in release 1.1. The check lines are in ``runs/release_cqm.txt``, ``runs/release_cqm_peak.txt`` and ``runs/release_cqm_135.txt``.

@@ -50,7 +50,7 @@ Closed:
 Open:
 
 - `cqm_135` is **SIGNOFF OPEN**, not signed off. The testbench, locked for release 1.2, expects every register acknowledge 8 to 10 control edges after the request, a window of the 115 MHz clock; at 7.40 ns some come after 7 edges, so every bench run fails there, and with it coverage, mutants, gate simulation, power, drop and the goals on bench figures of that level. These stand in `tb/pending`. `make g135-bench` shows that the runs end their scripts with no other error, and `make g135-power-estimate` gives 101.6 mW and 0.28% of drop by an own method that reads the base 10% low in power (`runs/09_grade_135.rst`). The bench's window is to be widened when the bench may change; the RTL is not changed for it.
-- `make release` fails at `cqm_135` for the same reason, since the release bars allow no pending item.
+- `make release` on run 7's layouts passes the release bars at `cqm` and `cqm_peak` and fails at `cqm_135` for the same reason, and on nothing else, since the release bars allow no pending item (`runs/release_*.txt`).
 - The netlists are 33% (base), 34% (peak) and 34% (135 MHz grade) over the specification's cell estimates. D = 4 is the smallest value that meets the throughput target, and nothing was cut or padded (`runs/01_first_synthesis.rst`).
 - Eight mutants of the seeded draws change no output that any test can see. They are listed with the reason in `runs/05_mutant_draws.rst`. The mutant draws of the peak-rate revision were run only at the default seed.
 - The peak-rate layout of release 1.1 meets setup by 0.962 ns, against 1.189 ns in release 1.0, after its match site was screened more tightly in placement (`runs/08_release_1_1_signoff.rst`).
