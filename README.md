@@ -58,7 +58,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit that last changed this section. Its layouts and figures are those of run 7 (`make signoff` in one piece from a clean clone of commit `01b07f3`, `runs/09_grade_135.rst`). The commits after `01b07f3` add the own estimate of power and drop and its figures in `tb/pending` (whose rows keep their keys), the grade's checks in CI, one procedure of the early clock script that gives the same layout bit for bit, documents and run records.
+Release 1.2 is the commit that last changed this section. Its layouts and figures are those of run 7 (`make signoff` in one piece from a clean clone of commit `01b07f3`, `runs/09_grade_135.rst`). The commits after `01b07f3` add the own estimate of power and drop and its figures in `tb/pending` (whose rows keep their keys), the grade's checks in CI and the folder that its bench run needs in a clean checkout, the make file's reading of an OPEN verdict (run 7's last line read FAILED for want of it; `runs/09_grade_135.rst`), one procedure of the early clock script that gives the same layout bit for bit, documents and run records. `make release` ran on run 7's layouts at commit `09bf208`.
 
 What changed, and why. A chip variant runs the core clock at 135 MHz, so the base revision of release 1.1 is laid out again for 7.40 ns as level `cqm_135`, with the same RTL, cycle behaviour, `REG_ID`, outline, pins, pin order and supply pins. The levels `cqm` and `cqm_peak` are those of release 1.1 and are rebuilt unchanged. Every port keeps its share of the period (`constraints/cqm_135_*.sdc`). The policer counts cycles, so the same `REG_RATE` polices 17.4% more traffic at 135 MHz, and `REG_ID` reads the same in both grades: the driver scales every rate by the core clock, which it takes from the chip's variant (`doc/integration.rst` has the rate table at both clocks).
 
