@@ -43,10 +43,16 @@ help:
 ci-function:
 	signoff run signoff/cqm.toml -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 
-# the 135 MHz grade's configuration, and its bench at 7.40 ns against the
-# acknowledge window of that clock
-ci-g135:
+# the 135 MHz grade: its configuration; its flow through placement, with the
+# floorplan and scan check and the equivalence of its placed netlist; the
+# sign-off command's early checks (lock, constraints, taps) on its placed
+# design; and its bench at 7.40 ns against the acknowledge window of that clock
+ci-g135: g135-src
 	signoff validate signoff/cqm_135.toml
+	$(G135_MAKE) place
+	$(G135_MAKE) check-floorplan CHECK_DEF=../flow/placed.def CHECK_NETLIST=../flow/synth/cqm.v
+	$(G135_MAKE) equiv
+	signoff run signoff/cqm_135.toml --early $(G135_DIR)/flow/placed.def
 	$(MAKE) --no-print-directory g135-bench
 
 ci: cases-check ci-function flow-ci ci-g135
