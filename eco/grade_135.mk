@@ -103,9 +103,13 @@ $(POWER_SIM_DIR)/%/obj/cqm_power_sim: $(POWER_SIM_DIR)/%/netlist.v $(POWER_CELLS
 	  $(POWER_CELLS) $(BENCH_MODELS) $< rtl/cqm_pkg.sv tb/cqm_tb.sv \
 	  > $(POWER_SIM_DIR)/$*/build.log 2>&1 || { tail -20 $(POWER_SIM_DIR)/$*/build.log; exit 1; }
 
-# $(call power_estimate,SIM,PERIOD,ODB,SDC,SPEF,OUT): the workload once to
+# $(call power_estimate,SIM,PERIOD,DEF,SDC,SPEF,OUT): the workload once to
 # find its stream window, again to count toggles over that window, then
-# power and drop in the layout tool
+# power and drop in OpenROAD. With the same activities and parasitics of the
+# base layout, the layout tool's power report gave the scan flops 12.05 mW of
+# internal power and OpenROAD's 20.96 mW, which put the whole estimate 10%
+# under sign-off's figure; OpenROAD reads the DEF, not the layout tool's
+# database.
 define power_estimate
 mkdir -p $(6)
 sim=$(POWER_SIM_DIR)/$(1)/obj/cqm_power_sim; \
@@ -119,15 +123,15 @@ $$sim +test=workload +period_ns=$(2) +error_limit=1000000 +toggles=$(6)/toggles.
   +window_start_ns=$$start +window_end_ns=$$end > $(6)/toggles.log 2>&1 || exit 1; \
 grep '^POWER' $(6)/toggles.log
 $(PYTHON) scripts/power_toggles.py activity $(6)/toggles.txt --names $(POWER_SIM_DIR)/$(1)/nets.txt --out $(6)/activity.txt
-ODB=$(3) SDC=$(4) SPEF=$(5) ACTIVITY=$(6)/activity.txt SOURCES=$(POWER_SOURCES) OUT=$(6) \
-  $(LAYOUT) -threads 4 scripts/power_estimate.tcl > $(6)/power_estimate.log 2>&1 || { tail -5 $(6)/power_estimate.log; exit 1; }
+DEF=$(3) SDC=$(4) SPEF=$(5) ACTIVITY=$(6)/activity.txt SOURCES=$(POWER_SOURCES) OUT=$(6) \
+  openroad -exit -no_init -threads 4 scripts/power_estimate.tcl > $(6)/power_estimate.log 2>&1 || { tail -5 $(6)/power_estimate.log; exit 1; }
 cat $(6)/figures.txt
 endef
 
 .PHONY: g135-power-estimate power-estimate
 
 g135-power-estimate: $(POWER_SIM_DIR)/g135/obj/cqm_power_sim
-	$(call power_estimate,g135,$(G135_PERIOD_NS),$(G135_RESULTS)/6_final.odb,constraints/cqm_135_func.sdc,$(G135_DIR)/views/cqm_typ.spef,$(G135_DIR)/power_estimate)
+	$(call power_estimate,g135,$(G135_PERIOD_NS),$(G135_DIR)/flow/final.def,constraints/cqm_135_func.sdc,$(G135_DIR)/views/cqm_typ.spef,$(G135_DIR)/power_estimate)
 
 power-estimate: $(POWER_SIM_DIR)/base/obj/cqm_power_sim
-	$(call power_estimate,base,$(BENCH_PERIOD_NS),$(FINAL_ODB),constraints/cqm_func.sdc,$(VIEWS_DIR)/cqm_typ.spef,$(BUILD)/power_estimate)
+	$(call power_estimate,base,$(BENCH_PERIOD_NS),$(FINAL_DEF),constraints/cqm_func.sdc,$(VIEWS_DIR)/cqm_typ.spef,$(BUILD)/power_estimate)

@@ -204,7 +204,9 @@ The first whole run (``signoff run signoff/cqm_135.toml``, 8 threads, about 40 m
 Power and drop, own estimate
 ----------------------------
 
-Sign-off's power check runs the bench's workload on the final netlist at the constraints' period, and that run fails the acknowledge window at 7.40 ns, so sign-off gives no power and no drop for ``cqm_135``. ``make g135-power-estimate`` stands in. A copy of the routed netlist (``scripts/power_toggles.py``) counts every net's toggles, sampled 1 ps after each clock edge so that glitches are left out as in sign-off, over the stream window of the workload run, with the locked bench unchanged and its error limit lifted (the run's only errors are the early acknowledges, which ``scripts/ack_window.py`` checks). The layout tool then reads the typical Liberty, the final database, the function constraints with the propagated tree, the typical SPEF and the activity, reports power, and analyses both supply grids fed at the points of ``signoff/cqm_power.toml`` with the kit's layer resistances (``scripts/power_estimate.tcl``). The same steps on the base layout (``make power-estimate``) are held against sign-off's own figures for it:
+Sign-off's power check runs the bench's workload on the final netlist at the constraints' period, and that run fails the acknowledge window at 7.40 ns, so sign-off gives no power and no drop for ``cqm_135``. ``make g135-power-estimate`` stands in. A copy of the routed netlist (``scripts/power_toggles.py``) counts every net's toggles, sampled 1 ps after each clock edge so that glitches are left out as in sign-off, over the stream window of the workload run, with the locked bench unchanged and its error limit lifted (the run's only errors are the early acknowledges, which ``scripts/ack_window.py`` checks). A timer then reads the typical Liberty, the final layout, the function constraints with the propagated tree, the typical SPEF and the activity, reports power, and analyses both supply grids fed at the points of ``signoff/cqm_power.toml`` with the kit's layer resistances (``scripts/power_estimate.tcl``). The same steps on the base layout (``make power-estimate``) are held against sign-off's own figures for it.
+
+First version: in the layout tool. Run on the layout tool's final database, the estimate read the base layout 10% low:
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +233,38 @@ Sign-off's power check runs the bench's workload on the final netlist at the con
      - 1.91 mV, 0.16 %
      - 3.395 mV, 0.283 %
 
-Instance by instance against sign-off's power of the base, the SRAMs (55.6 mW) and the switching power (12.2 against 12.0 mW) agree, and the net activities agree where they were compared by hand. The whole gap of 9.2 mW is the internal power of the scan flops ``sg13g2_sdfrbpq_1``, 12.05 mW here against 21.29 mW in sign-off with the same pin activities; its cause was not found. Scaled by the base's ratio, the grade's power is about 112 mW. The drop reads higher than sign-off's although the power reads lower, and both levels stay far under the 3% limit. 99.7 to 99.8% of the pins take their activity from the counts; 0.2% stay unannotated and were not looked into. The script stops with an error, not a zero, on a missing activity file, on activity that names no pin, on fewer than 95% of the pins annotated, and on a grid with no voltages or sources. The whole target takes about 6.5 minutes with the model build (four threads).
+Instance by instance against sign-off's power of the base, the SRAMs (55.6 mW) and the switching power (12.2 against 12.0 mW) agreed. The whole gap of 9.2 mW was the internal power of the scan flops ``sg13g2_sdfrbpq_1``, 12.05 mW against 21.29 mW in sign-off.
+
+Cause. On the layout of run 8, with sign-off's activity file of the base beside the estimate's, the activities of every pin of the 9,075 ``sg13g2_sdfrbpq_1`` flops are the same in both (sums of density and duty for ``CLK``, ``D``, ``Q``, ``SCD``, ``SCE`` and ``RESET_B`` agree to the fourth digit), so the counting is not the cause. Nor are the constraints (the layout tool gives 12.05 mW of scan-flop internal power with and without the clocks defined) or the parasitics (12.05 mW with sign-off's own typical SPEF). The same script in OpenROAD, on the final DEF with the same activities, gives 20.96 mW for these flops and 94.9 mW in all. The flops' Liberty holds clock-pin internal power for seven pin states and a default, so the two timers most likely weigh those tables differently; which of them reads them as the library means was not settled here. Sign-off's power check uses OpenROAD's timer, and the layout tool was seen to miss sign-off's figure at this step by 10%, and ``scripts/power_estimate.tcl`` runs in OpenROAD, from the final DEF (OpenROAD cannot read the layout tool's database). Its guard on the annotation now counts the pins whose activity has the origin 'user' (set from the counts) or 'clock' (the timer's own activity on the free-running clock network; the power was the same with the clocks undefined). Its first run in OpenROAD read the annotation report in the layout tool's format, found 0% of the pins annotated and stopped with an error, as it should on a bad input.
+
+Second version: in OpenROAD. Build of commit ``b151141`` (run 8's layouts), the same activity counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 22 18
+
+   * - Figure
+     - Base, estimate
+     - Base, sign-off (run 8)
+     - ``cqm_135``, estimate
+   * - Power (mW)
+     - 94.92
+     - 95.1
+     - 112.28
+   * - VDD drop
+     - 1.222 mV, 0.102 %
+     -
+     - 1.290 mV, 0.108 %
+   * - VSS drop
+     - 1.912 mV, 0.159 %
+     - 1.91 mV, 0.16 %
+     - 1.751 mV, 0.146 %
+   * - Pins annotated
+     - 99.0 %
+     -
+     - 99.0 %
+
+The estimate now equals sign-off's figures on the base within 0.2% in power and to the microvolt in drop. The grade's power, 112.3 mW, is the plan's figure of about 112 mW. Its worst drop is lower than the base's although it draws more power: the estimate does not say where the worst node lies, and this was not looked into; both levels stay far under the 3% limit. 1% of the pins keep no activity from the counts (pins of constant nets, such as the spare cells, which the timer takes as propagated). The script stops with an error, not a zero, on a missing input, on fewer than 95% of the pins annotated, on no power, and on a grid with no voltages or sources. The grade's target took 15 minutes with the model build, four threads, beside a sign-off run; the power and drop step alone takes about 3 minutes.
 
 Run 7: make signoff in one piece, commit 01b07f3
 ------------------------------------------------

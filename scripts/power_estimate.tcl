@@ -1,12 +1,15 @@
-# Power and static drop of a routed layout on the workload's activity, typical corner
+# Power and static drop of a routed layout on the workload's activity, typical corner.
+# Run in OpenROAD, from the final DEF: the layout tool's own power report reads
+# the scan flops' internal power far lower than OpenROAD's timer with the same
+# activities and parasitics (runs/09_grade_135.rst).
 
-foreach name {ODB SDC SPEF ACTIVITY SOURCES OUT} {
+foreach name {DEF SDC SPEF ACTIVITY SOURCES OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "Error: $name is not set"
     exit 1
   }
 }
-foreach name {ODB SDC SPEF ACTIVITY SOURCES} {
+foreach name {DEF SDC SPEF ACTIVITY SOURCES} {
   if {![file readable $::env($name)]} {
     puts "Error: $name $::env($name) cannot be read"
     exit 1
@@ -19,7 +22,12 @@ read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V
 foreach library [lsort [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/*_typ_1p20V_25C.lib]] {
   read_liberty $library
 }
-read_db $::env(ODB)
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
+read_lef $platform_lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+read_lef $platform_lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(DEF)
 
 # constraints and parasitics
 read_sdc $::env(SDC)
@@ -55,14 +63,16 @@ foreach port [all_inputs] {
 report_activity_annotation > $::env(OUT)/annotation.rpt
 
 # Stop when too few pins take their activity from the table: names that match nothing would
-# otherwise give a power from default activities.
+# otherwise give a power from default activities. A pin set above has the origin 'user', and
+# a pin of the clock network the origin 'clock' (the timer's own clock activity; the power
+# came out the same with the clocks left undefined).
 set annotated 0
 set unannotated 0
-foreach {all origin count} [regexp -all -line -inline {^\s*(\S+)\s+(\d+)\s*$} [read [open $::env(OUT)/annotation.rpt]]] {
-  if {$origin in {unannotated global input}} {
-    incr unannotated $count
+foreach pin [get_pins -hierarchical *] {
+  if {[lindex [get_property $pin activity] 2] in {user clock}} {
+    incr annotated
   } else {
-    incr annotated $count
+    incr unannotated
   }
 }
 set coverage [expr {$annotated == 0 ? 0.0 : 100.0 * $annotated / ($annotated + $unannotated)}]
@@ -74,7 +84,6 @@ if {$coverage < 95.0} {
 
 # power
 report_power > $::env(OUT)/power.rpt
-report_power -highest_power_instances 40 > $::env(OUT)/power_instances.rpt
 set power_watts [lindex [sta::design_power [sta::cmd_scene]] 3]
 if {![string is double -strict $power_watts] || $power_watts <= 0.0} {
   puts "Error: no power computed"

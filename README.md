@@ -23,8 +23,8 @@ Figures are from the `make signoff` run in one piece from a clean clone of commi
 | Utilization 51% (base) and about 55% (peak) of the scan netlist | 50.7% | 54.5% | 50.9% | floorplan check |
 | Site density at most 65% (plan) | 58.6% at most | 63.2% at most | 59.7% at most, at every stage | floorplan check |
 | Clock insertion delay at most 3.0 ns | 2.025 ns at the slow corner, skew 0.202 ns | 1.647 ns, skew 0.155 ns | 1.856 ns, flop skew 0.236 ns; queue macros 0.50 and 0.36 ns early | clock report |
-| Static IR drop at most 3% | 0.16% (1.91 mV) | 0.20% (2.39 mV) | open in sign-off; 0.28% (3.40 mV) by the own estimate | sign-off; `make g135-power-estimate` |
-| Power on the workload (no target) | 95.1 mW | 95.8 mW | open in sign-off; 101.6 mW by the own estimate, which reads the base 10% low | sign-off; `make g135-power-estimate` |
+| Static IR drop at most 3% | 0.16% (1.91 mV) | 0.20% (2.39 mV) | open in sign-off; 0.15% (1.75 mV) by the own estimate, which gives the base 1.91 mV as sign-off does | sign-off; `make g135-power-estimate` at commit `b151141` with its script in OpenROAD |
+| Power on the workload (no target) | 95.1 mW | 95.8 mW | open in sign-off; 112.3 mW by the own estimate, which gives the base 94.9 mW against sign-off's 95.1 mW | sign-off; `make g135-power-estimate`, as above |
 | Size estimate 30,500 and about 33,000 cells | 40,711 cells after synthesis | 44,141 | 40,888 | sign-off size check |
 | Port budgets, slew, capacitance, fanout | met | met | met at the grade's budgets | sign-off |
 | DRC (main and extra rules), LVS, antennas | clean | clean | clean | sign-off |
@@ -49,7 +49,7 @@ Closed:
 
 Open:
 
-- `cqm_135` is **SIGNOFF OPEN**, not signed off. The testbench, locked for release 1.2, expects every register acknowledge 8 to 10 control edges after the request, a window of the 115 MHz clock; at 7.40 ns some come after 7 edges, so every bench run fails there, and with it coverage, mutants, gate simulation, power, drop and the goals on bench figures of that level. These stand in `tb/pending`. `make g135-bench` shows that the runs end their scripts with no other error, and `make g135-power-estimate` gives 101.6 mW and 0.28% of drop by an own method that reads the base 10% low in power (`runs/09_grade_135.rst`). The bench's window is to be widened when the bench may change; the RTL is not changed for it.
+- `cqm_135` is **SIGNOFF OPEN**, not signed off. The testbench, locked for release 1.2, expects every register acknowledge 8 to 10 control edges after the request, a window of the 115 MHz clock; at 7.40 ns some come after 7 edges, so every bench run fails there, and with it coverage, mutants, gate simulation, power, drop and the goals on bench figures of that level. These stand in `tb/pending`. `make g135-bench` shows that the runs end their scripts with no other error, and `make g135-power-estimate` gives 112.3 mW and 0.15% of drop by an own method that gives the base layout sign-off's figures within 0.2% (`runs/09_grade_135.rst`). Its first version, in the layout tool, read the base 10% low in power: that tool weighs the scan flops' internal power differently from the timer that sign-off uses, and the estimate now runs in OpenROAD. The bench's window is to be widened when the bench may change; the RTL is not changed for it.
 - `make release` on run 7's layouts passes the release bars at `cqm` and `cqm_peak` and fails at `cqm_135` for the same reason, and on nothing else, since the release bars allow no pending item (`runs/release_*.txt`).
 - The netlists are 33% (base), 34% (peak) and 34% (135 MHz grade) over the specification's cell estimates. D = 4 is the smallest value that meets the throughput target, and nothing was cut or padded (`runs/01_first_synthesis.rst`).
 - Eight mutants of the seeded draws change no output that any test can see. They are listed with the reason in `runs/05_mutant_draws.rst`. The mutant draws of the peak-rate revision were run only at the default seed.
@@ -68,7 +68,7 @@ Layout. The grade is built in a copy of the tree with `eco/grade_135.patch`, so 
 | --- | --- | --- | --- | --- | --- | --- |
 | `cqm` | 8.70 ns | +1.128 ns | +0.079 ns | 95.1 mW | 0.16% | 0x43514D11 |
 | `cqm_peak` | 8.70 ns | +0.962 ns | +0.085 ns | 95.8 mW | 0.20% | 0x43514D12 |
-| `cqm_135` | 7.40 ns | +0.350 ns | +0.077 ns | 101.6 mW (own estimate; about 112 mW scaled) | 0.28% (own estimate) | 0x43514D11 |
+| `cqm_135` | 7.40 ns | +0.350 ns | +0.077 ns | 112.3 mW (own estimate) | 0.15% (own estimate) | 0x43514D11 |
 
 Open items at release 1.2: the bench's acknowledge window at 135 MHz and the `cqm_135` items that depend on it (above), the cell counts, the eight invisible mutants, the peak-rate setup margin, and the assumed feed points and black-box SRAMs.
 
