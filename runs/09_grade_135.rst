@@ -237,7 +237,7 @@ Instance by instance against sign-off's power of the base, the SRAMs (55.6 mW) a
 
 Cause. On the layout of run 8, with sign-off's activity file of the base beside the estimate's, the activities of every pin of the 9,075 ``sg13g2_sdfrbpq_1`` flops are the same in both (sums of density and duty for ``CLK``, ``D``, ``Q``, ``SCD``, ``SCE`` and ``RESET_B`` agree to the fourth digit), so the counting is not the cause. Nor are the constraints (the layout tool gives 12.05 mW of scan-flop internal power with and without the clocks defined) or the parasitics (12.05 mW with sign-off's own typical SPEF). The same script in OpenROAD, on the final DEF with the same activities, gives 20.96 mW for these flops and 94.9 mW in all. The flops' Liberty holds clock-pin internal power for seven pin states and a default, so the two timers most likely weigh those tables differently; which of them reads them as the library means was not settled here. Sign-off's power check uses OpenROAD's timer, and the layout tool was seen to miss sign-off's figure at this step by 10%, and ``scripts/power_estimate.tcl`` runs in OpenROAD, from the final DEF (OpenROAD cannot read the layout tool's database). Its guard on the annotation now counts the pins whose activity has the origin 'user' (set from the counts) or 'clock' (the timer's own activity on the free-running clock network; the power was the same with the clocks undefined). Its first run in OpenROAD read the annotation report in the layout tool's format, found 0% of the pins annotated and stopped with an error, as it should on a bad input.
 
-Second version: in OpenROAD. Build of commit ``b151141`` (run 8's layouts), the same activity counts:
+Second version: in OpenROAD, commit ``07c074a``, on the layouts of run 8 (commit ``b151141``), the same activity counts:
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ Second version: in OpenROAD. Build of commit ``b151141`` (run 8's layouts), the 
      -
      - 99.0 %
 
-The estimate now equals sign-off's figures on the base within 0.2% in power and to the microvolt in drop. The grade's power, 112.3 mW, is the plan's figure of about 112 mW. Its worst drop is lower than the base's although it draws more power: the estimate does not say where the worst node lies, and this was not looked into; both levels stay far under the 3% limit. 1% of the pins keep no activity from the counts (pins of constant nets, such as the spare cells, which the timer takes as propagated). The script stops with an error, not a zero, on a missing input, on fewer than 95% of the pins annotated, on no power, and on a grid with no voltages or sources. The grade's target took 15 minutes with the model build, four threads, beside a sign-off run; the power and drop step alone takes about 3 minutes.
+The estimate now equals sign-off's figures on the base within 0.2% in power and to the microvolt in drop. The grade's power, 112.3 mW, is the plan's figure of about 112 mW. Its worst drop is lower than the base's although it draws more power: the estimate does not say where the worst node lies, and this was not looked into; both levels stay far under the 3% limit. 1% of the pins keep no activity from the counts: on the base, 322 pins of constant nets such as the spare cells (origin 'propagated') and 1,770 pins of origin 'unknown', among them SRAM data outputs, whose nets the counts do not name; these were not looked into further. The script stops with an error, not a zero, on a missing input, on fewer than 95% of the pins annotated, on no power, and on a grid with no voltages or sources. The grade's target took 15 minutes with the model build, four threads, beside a sign-off run; the power and drop step alone takes about 3 minutes.
 
 Run 7: make signoff in one piece, commit 01b07f3
 ------------------------------------------------
@@ -301,3 +301,33 @@ make release on run 7
    RELEASE FAILED
 
 The release bars allow no pending item, so ``cqm_135`` fails there on the same items that ``tb/pending`` lists for the bench's acknowledge window, and on nothing else. ``cqm`` and ``cqm_peak`` pass the release bars as in release 1.1. The check lines are in ``runs/release_cqm.txt``, ``runs/release_cqm_peak.txt`` and ``runs/release_cqm_135.txt``.
+
+Run 8: make signoff in one piece again, commit b151141
+------------------------------------------------------
+
+On a machine whose build folder was empty, ``make signoff`` ran again from a clean clone of commit ``b151141``, with ``build/`` linked to a new empty folder. It took 2 hours 23 minutes on 15 cores; CI in a clean clone and the own power estimates ran beside it for part of that time, so it is slower than run 7. The three layouts came out bit for bit as in run 7 (DEF checksums ``ccf56b3e`` for ``cqm_135``, ``f7b745dc`` for the base and ``65ef2b6b`` for the peak-rate revision), and the check lines of the three levels equal run 7's apart from their times:
+
+.. code-block:: text
+
+   SIGNOFF PASS cqm: 33 passed; not applicable: levels
+   SIGNOFF PASS cqm_peak: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN cqm_135 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: rebuilt, levels, faults
+   ...
+   PASS  outline, pins, pin order, macros and grid are the same
+   final.def: OK        (release-1.0 base layout, eco/release_1_0.sha256)
+   final.def: OK        (release-1.1 peak-rate layout, eco/peak_1_1.sha256)
+   MAKE SIGNOFF OPEN: pending items in a level, every own check passed
+
+``make signoff`` exits with 2 on an OPEN level, by design. Every own check passed, as in run 7. Sign-off of ``cqm`` measured 95.09 mW and 1.912 mV (0.159%) of drop, the figures that the own estimate now reproduces (section above).
+
+``make release`` then ran on these layouts from the same checkout, brought to commit ``df035e3`` (CI, the power estimate and documents changed; no layout or sign-off input), and took 53 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS cqm: 33 passed; not applicable: levels
+   SIGNOFF PASS cqm_peak: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL cqm_135 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: rebuilt, levels, faults
+   cqm_135: no verdict of SIGNOFF PASS or OPEN
+   RELEASE FAILED
+
+As in run 7, ``cqm_135`` fails the release bars on its pending bench items alone. Memory in use on the whole machine, sampled every 15 to 20 seconds: 32.2 GB at most while the release runs of ``cqm`` and ``cqm_peak`` went side by side (7 threads each), and 19.6 GB at most during the part of run 8 that was sampled (from the sign-off run of ``cqm_135`` beside the end of ``cqm_peak``'s). Two sign-off runs side by side therefore fit the 47 GB of this machine, and three would not be safe; the make file runs two at a time (``SIGNOFF_PARALLEL``), base and peak-rate first. The check lines of run 8 and of this release run are in ``runs/signoff_*.txt`` and ``runs/release_*.txt``.

@@ -10,7 +10,7 @@ The picture is drawn from the final base layout by `make picture` (`flow/picture
 
 ## Targets and results
 
-Figures are from the `make signoff` run in one piece from a clean clone of commit `01b07f3` (run 7 of `runs/09_grade_135.rst`), unless the last column names another run. Its base and peak-rate layouts are those of release 1.1, rebuilt bit for bit (their DEF checksums match), and their figures equal those of run 6. Timing is sign-off's worst over both modes and the three corners.
+Figures are from the `make signoff` run in one piece from a clean clone of commit `b151141` on an empty build folder (run 8 of `runs/09_grade_135.rst`), which gave the same layouts bit for bit and the same check lines as run 7 at commit `01b07f3`, unless the last column names another run. Its base and peak-rate layouts are those of release 1.1, rebuilt bit for bit (their DEF checksums match), and their figures equal those of run 6. Timing is sign-off's worst over both modes and the three corners.
 
 | Target (specification) | `cqm` | `cqm_peak` | `cqm_135` | Run |
 | --- | --- | --- | --- | --- |
@@ -23,7 +23,7 @@ Figures are from the `make signoff` run in one piece from a clean clone of commi
 | Utilization 51% (base) and about 55% (peak) of the scan netlist | 50.7% | 54.5% | 50.9% | floorplan check |
 | Site density at most 65% (plan) | 58.6% at most | 63.2% at most | 59.7% at most, at every stage | floorplan check |
 | Clock insertion delay at most 3.0 ns | 2.025 ns at the slow corner, skew 0.202 ns | 1.647 ns, skew 0.155 ns | 1.856 ns, flop skew 0.236 ns; queue macros 0.50 and 0.36 ns early | clock report |
-| Static IR drop at most 3% | 0.16% (1.91 mV) | 0.20% (2.39 mV) | open in sign-off; 0.15% (1.75 mV) by the own estimate, which gives the base 1.91 mV as sign-off does | sign-off; `make g135-power-estimate` at commit `b151141` with its script in OpenROAD |
+| Static IR drop at most 3% | 0.16% (1.91 mV) | 0.20% (2.39 mV) | open in sign-off; 0.15% (1.75 mV) by the own estimate, which gives the base 1.91 mV as sign-off does | sign-off; `make g135-power-estimate` (commit `07c074a`) on run 8's layouts |
 | Power on the workload (no target) | 95.1 mW | 95.8 mW | open in sign-off; 112.3 mW by the own estimate, which gives the base 94.9 mW against sign-off's 95.1 mW | sign-off; `make g135-power-estimate`, as above |
 | Size estimate 30,500 and about 33,000 cells | 40,711 cells after synthesis | 44,141 | 40,888 | sign-off size check |
 | Port budgets, slew, capacitance, fanout | met | met | met at the grade's budgets | sign-off |
@@ -41,7 +41,7 @@ The outline is fixed from the base scan netlist at 51% utilization: an L in a bo
 
 Closed:
 
-- Base revision `cqm`, release 1.1: **SIGNOFF PASS** in run 7, judged as the metal-only change of the rebuilt release-1.0 layout with a frozen table (base layers, pins, outline, and Via3 to TopMetal2) and proved equivalent to the resynthesised release-1.1 RTL. Check lines in `runs/signoff_cqm.txt`.
+- Base revision `cqm`, release 1.1: **SIGNOFF PASS** in run 8 (and run 7), judged as the metal-only change of the rebuilt release-1.0 layout with a frozen table (base layers, pins, outline, and Via3 to TopMetal2) and proved equivalent to the resynthesised release-1.1 RTL. Check lines in `runs/signoff_cqm.txt`.
 - Peak-rate revision `cqm_peak`, release 1.1: **SIGNOFF PASS** in the same run, with pins, pin order and outline frozen against the base layout. Check lines in `runs/signoff_cqm_peak.txt`.
 - The rebuilt release-1.0 layout and the release-1.1 peak-rate layout keep their DEF checksums after the grade's changes (`r10-check`, `peak-check-frozen` in the same run).
 - The 135 MHz grade `cqm_135` meets every layout target of its limits at 7.40 ns in the same run: timing of both modes at three corners, port budgets, clocks, DRC, LVS, antennas, equivalence with the RTL, and pins, pin order and outline frozen against the base layout. Check lines in `runs/signoff_cqm_135.txt`.
@@ -50,7 +50,7 @@ Closed:
 Open:
 
 - `cqm_135` is **SIGNOFF OPEN**, not signed off. The testbench, locked for release 1.2, expects every register acknowledge 8 to 10 control edges after the request, a window of the 115 MHz clock; at 7.40 ns some come after 7 edges, so every bench run fails there, and with it coverage, mutants, gate simulation, power, drop and the goals on bench figures of that level. These stand in `tb/pending`. `make g135-bench` shows that the runs end their scripts with no other error, and `make g135-power-estimate` gives 112.3 mW and 0.15% of drop by an own method that gives the base layout sign-off's figures within 0.2% (`runs/09_grade_135.rst`). Its first version, in the layout tool, read the base 10% low in power: that tool weighs the scan flops' internal power differently from the timer that sign-off uses, and the estimate now runs in OpenROAD. The bench's window is to be widened when the bench may change; the RTL is not changed for it.
-- `make release` on run 7's layouts passes the release bars at `cqm` and `cqm_peak` and fails at `cqm_135` for the same reason, and on nothing else, since the release bars allow no pending item (`runs/release_*.txt`).
+- `make release` on run 8's layouts (at commit `df035e3`), as on run 7's, passes the release bars at `cqm` and `cqm_peak` and fails at `cqm_135` for the same reason, and on nothing else, since the release bars allow no pending item (`runs/release_*.txt`).
 - The netlists are 33% (base), 34% (peak) and 34% (135 MHz grade) over the specification's cell estimates. D = 4 is the smallest value that meets the throughput target, and nothing was cut or padded (`runs/01_first_synthesis.rst`).
 - Eight mutants of the seeded draws change no output that any test can see. They are listed with the reason in `runs/05_mutant_draws.rst`. The mutant draws of the peak-rate revision were run only at the default seed.
 - The peak-rate layout of release 1.1 meets setup by 0.962 ns, against 1.189 ns in release 1.0, after its match site was screened more tightly in placement (`runs/08_release_1_1_signoff.rst`).
@@ -58,7 +58,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit that last changed this section. Its layouts and figures are those of run 7 (`make signoff` in one piece from a clean clone of commit `01b07f3`, `runs/09_grade_135.rst`). The commits after `01b07f3` add the own estimate of power and drop and its figures in `tb/pending` (whose rows keep their keys), the grade's checks in CI and the folder that its bench run needs in a clean checkout, the make file's reading of an OPEN verdict (run 7's last line read FAILED for want of it; `runs/09_grade_135.rst`), one procedure of the early clock script that gives the same layout bit for bit, documents and run records. `make release` ran on run 7's layouts at commit `09bf208`.
+Release 1.2 is the commit that last changed this section. Its layouts and figures are those of run 7 (`make signoff` in one piece from a clean clone of commit `01b07f3`), rebuilt bit for bit by run 8 from a clean clone of commit `b151141` on an empty build folder (`runs/09_grade_135.rst`). The commits after `01b07f3` add the own estimate of power and drop and its figures in `tb/pending` (whose rows keep their keys), the grade's checks in CI and the folder that its bench run needs in a clean checkout, the make file's reading of an OPEN verdict (run 7's last line read FAILED for want of it), one procedure of the early clock script that gives the same layout bit for bit, documents and run records. The commits after `b151141` take the grade through placement in CI with its floorplan, scan, equivalence and early sign-off checks, move the own power estimate into OpenROAD (which gives the base sign-off's power and drop), and record run 8. `make release` ran on run 8's layouts at commit `df035e3`.
 
 What changed, and why. A chip variant runs the core clock at 135 MHz, so the base revision of release 1.1 is laid out again for 7.40 ns as level `cqm_135`, with the same RTL, cycle behaviour, `REG_ID`, outline, pins, pin order and supply pins. The levels `cqm` and `cqm_peak` are those of release 1.1 and are rebuilt unchanged. Every port keeps its share of the period (`constraints/cqm_135_*.sdc`). The policer counts cycles, so the same `REG_RATE` polices 17.4% more traffic at 135 MHz, and `REG_ID` reads the same in both grades: the driver scales every rate by the core clock, which it takes from the chip's variant (`doc/integration.rst` has the rate table at both clocks).
 
@@ -138,7 +138,7 @@ Other targets:
 
 The views folders hold GDS, netlist, LEF abstract, Liberty and SPEF at three corners, the SDC of both modes, timing reports of both modes at the three corners, and a manifest with checksums and the source commit.
 
-The project needs the sign-off command `signoff` (configured in `signoff/`), OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, KLayout, Verilator, ngspice and Python 3. Synthesis, place and route, simulation and equivalence run on the tools listed with their versions in `tools/README.rst`, which also says which tool runs each step. A whole `make signoff` of the three levels took 1 hour 42 minutes on 15 cores in run 7; two sign-off runs side by side take up to about 30 GB of memory.
+The project needs the sign-off command `signoff` (configured in `signoff/`), OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, KLayout, Verilator, ngspice and Python 3. Synthesis, place and route, simulation and equivalence run on the tools listed with their versions in `tools/README.rst`, which also says which tool runs each step. A whole `make signoff` of the three levels took 1 hour 42 minutes on 15 cores in run 7 (2 hours 23 minutes in run 8, with other work beside it); two sign-off runs side by side took up to 32.2 GB of memory in use, so the make file runs two at a time (`SIGNOFF_PARALLEL`).
 
 ## Contents
 
