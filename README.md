@@ -114,7 +114,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the generated test cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks, runs the layout flow through placement on the current RTL, the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and the sign-off command's early checks on the placed design. For the 135 MHz grade it reads the sign-off configuration, runs the grade's flow through placement in its patched copy with the floorplan and scan check and the equivalence proof of the placed netlist, runs the sign-off command's early checks (lock, constraints, exceptions) on the grade's placed design, and runs the bench at 7.40 ns against that clock's acknowledge window (`make g135-bench`). In a clean clone with an empty HOME, `.ci/run` took 12 minutes with a whole `make signoff` running beside it on the same machine.
+It checks the generated test cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks, runs the layout flow through placement on the current RTL, the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and the sign-off command's early checks on the placed design. For the 135 MHz grade it reads the sign-off configuration, runs the grade's flow through placement in its patched copy with the floorplan and scan check and the equivalence proof of the placed netlist, runs the sign-off command's early checks (lock, constraints, exceptions) on the grade's placed design, and runs the bench at 7.40 ns against that clock's acknowledge window (`make g135-bench`). In a clean clone of commit `61719b3` with an empty HOME, `.ci/run` passed in 10 minutes 39 seconds on an otherwise idle machine (12 minutes with a whole `make signoff` running beside it).
 
 Other targets:
 
