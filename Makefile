@@ -22,6 +22,7 @@ include eco/grade_135.mk
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PARALLEL ?= 2
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_OPTIONS ?=
 
 .PHONY: help ci ci-function ci-g135 model-tools signoff layouts
 
@@ -35,9 +36,17 @@ help:
 	@echo "make model      Murphi models of the queue manager (outside CI)"
 	@echo "make cases      regenerate tests/cases and compare with the committed ones"
 	@echo "make bench      run the testbench in the simulator"
+	@echo "make ack-faults the acknowledge window against broken copies of the crossing (outside CI)"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    rebuild every level from a clean checkout and sign off"
 	@echo "make release    the release bars on the layouts that make signoff built"
+
+# The bench at both core periods on the RTL and on copies whose register
+# crossing is one control edge longer or shorter; each copy must fail
+.PHONY: ack-faults
+
+ack-faults:
+	$(PYTHON) scripts/ack_faults.py --pdk-root $(PDK_ROOT) --work $(BUILD)/ack_faults
 
 # function checks of the sign-off command on the sources alone
 ci-function:
@@ -46,7 +55,7 @@ ci-function:
 # the 135 MHz grade: its configuration; its flow through placement, with the
 # floorplan and scan check and the equivalence of its placed netlist; the
 # sign-off command's early checks (lock, constraints, taps) on its placed
-# design; and its bench at 7.40 ns against the acknowledge window of that clock
+# design; and its bench at 7.40 ns
 ci-g135: g135-src
 	signoff validate signoff/cqm_135.toml
 	$(G135_MAKE) place
@@ -61,14 +70,15 @@ ci: cases-check ci-function flow-ci ci-g135
 # each, and the project's own checks. The three layouts are built side by
 # side. The sign-off runs go two at a time, seven threads each: two took
 # 26 GB together at their peak, and one alone 15 GB. The checksums of the
-# release-1.0 and release-1.1 peak-rate layouts are checked again after all
-# layouts are built. A failing step does not stop the others, and the last
+# release-1.0 layout, the release-1.1 peak-rate layout and the release-1.2
+# layout of the grade are checked again after all layouts are built.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run. A failing step does not stop the others, and the last
 # line names those that failed.
 OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               peak-check-floorplan peak-check-lef peak-clock-report peak-scan-sim peak-xcheck \
               compare-revisions \
               g135-bench g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
-              r10-check peak-check-frozen
+              r10-check peak-check-frozen g135-check-frozen
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 LEVELS := cqm cqm_peak cqm_135
 
@@ -108,7 +118,7 @@ endef
 
 signoff: layouts
 	@failed=""; open=""; \
-	( $(call signoff_levels,,) ); case $$? in 0) ;; 2) open=" signoff" ;; *) failed=" signoff" ;; esac; \
+	( $(call signoff_levels,$(SIGNOFF_OPTIONS),) ); case $$? in 0) ;; 2) open=" signoff" ;; *) failed=" signoff" ;; esac; \
 	for step in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAILED:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "MAKE SIGNOFF OPEN: pending items in a level, every own check passed"; exit 2; fi; \

@@ -293,7 +293,9 @@ The register port is a four-phase handshake on ``ctl_clk``.
    * - 4
      - CQM lowers ``reg_ack``. The host may then start the next access.
 
-An access takes about four ``ctl_clk`` cycles plus four ``core_clk`` cycles for the crossing in each direction. At 115 MHz ``reg_ack`` is first seen 8 to 10 ``ctl_clk`` edges after ``reg_req`` rises. In the 135 MHz grade the four core cycles take 5.2 ns less, under one control cycle, so the acknowledge can come one edge earlier, after 7 to 10 edges. A write of ``REG_RULE_CMD`` is acknowledged only when the command is complete, which can take a whole pass (64 cycles) plus the slot.
+An access crosses the clock boundary twice. The request passes two ``ctl_clk`` flops (the port register and the request flop), then six ``core_clk`` edges (two synchronizer stages, the bus request, the decode, the done flag and the acknowledge flop). The acknowledge passes two ``ctl_clk`` synchronizer stages and the acknowledge flop, and the host samples ``reg_ack`` at the edge after that. A synchronizer takes a changed level at the first receiving edge after the change, or at the second when the first edge falls so close to the change that its first stage resolves to the old level. With core period Tcore and control period Tctl, the core raises its acknowledge a time t after the request flop changes, where t lies between 5 Tcore and 6 Tcore, or up to 7 Tcore with the later synchronizer edge. The host first sees ``reg_ack`` high at control edge 6 + floor(t / Tctl) after ``reg_req`` rises, or one edge later with the later synchronizer edge. Edges are counted from the first edge after the rise.
+
+So ``reg_ack`` is first seen 6 + floor(5 Tcore / Tctl) to 7 + floor(7 Tcore / Tctl) edges after ``reg_req`` rises. At 115 MHz (8.70 ns) this is 8 to 10 edges, and in the 135 MHz grade (7.40 ns) 7 to 9. A simulation never takes the later synchronizer edge, so there the count is at most 6 + floor(6 Tcore / Tctl), which is 8 at both clocks. A write of ``REG_RULE_CMD`` is acknowledged only when the command is complete. Its done flag can wait for a pass that has just started (64 cycles), the commit slot (4 cycles) and one more flop, which adds 69 ``core_clk`` cycles to t, so the acknowledge is seen by edge 40 at 8.70 ns and by edge 35 at 7.40 ns. A command that fails is acknowledged as quickly as any other access. After a core reset the core ignores requests for 15 cycles behind its two reset synchronizer stages, so an access that starts within 17 cycles of the reset's release can take longer.
 
 Registers
 ~~~~~~~~~

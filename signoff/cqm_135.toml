@@ -98,3 +98,13 @@ max = 2
 [[goal]]
 figure = "bench_release_spacing_cycles"
 max = 1
+
+# The register crossing one control edge longer, and one shorter, must fail
+# the bench's acknowledge checks at this level's core period.
+[[fault]]
+patch = "tests/faults/ack_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ack_early.patch"
+fails = "bench"

@@ -172,6 +172,8 @@ module cqm_tb;
     repeat (3) @(posedge core_clk);
     #(core_period * 0.4);
     core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    show_ack_window();
     repeat (8) @(posedge core_clk);
 
     forever begin

@@ -1,7 +1,17 @@
 // Register host, resets and the script's longer steps
 
-// 68 core cycles of a commit under traffic and the two crossings, in control edges
-localparam int ACK_COMMAND_EDGES = 42;
+// Register crossing stages. A request passes two control flops, then six core edges (two
+// synchronizer stages, bus request, decode, done and acknowledge), and the acknowledge passes
+// two synchronizer stages and the acknowledge flop before the host samples it at the next edge.
+localparam int REQUEST_CTL_STAGES = 2;
+localparam int CORE_STAGES = 6;
+localparam int ACK_CTL_EDGES = 3;
+
+// a rule command's done waits for a pass that has just started, the commit slot and one more flop
+localparam int COMMAND_WAIT_CYCLES = 69;
+
+// two reset synchronizer stages and the 15 cycles in which the core ignores requests
+localparam int SETTLE_CYCLES = 17;
 
 logic [11:0] host_addr = 12'd0;
 longint unsigned host_start = 0;
@@ -12,6 +22,7 @@ int ack_edges = 0;
 bit acked_before_reset = 1'b0;
 bit raise_at_once = 1'b0;
 bit access_exempt = 1'b0;
+longint unsigned core_release_cycle = 0;
 
 task automatic reg_start(input bit we, input logic [11:0] addr, input logic [31:0] wdata);
   // right after a control reset the request goes up at once, in the first cycle after the release
@@ -61,18 +72,49 @@ task automatic reg_finish(output logic [31:0] rdata);
   check_ack_time();
 endtask
 
-// reg_ack is first seen high 8 to 10 control edges after the request rises (it rises at edge 7 to 9),
-// and a rule command waits at most for the end of a pass and its slot
+// Control edge, counted from the request's rise, at which the host first sees an acknowledge
+// that the core raised core_ns after the request flop changed.
+function automatic int ack_edge(input real core_ns);
+  return REQUEST_CTL_STAGES + int'($floor(core_ns / ctl_period)) + 1 + ACK_CTL_EDGES;
+endfunction
+
+// The core's synchronizer takes the request at its first edge after the change, or at the
+// second if that edge resolves the old level, and so does the control side's. Simulation never
+// takes the later edge, so its window is narrower.
+function automatic int ack_first();
+  return ack_edge(real'(CORE_STAGES - 1) * core_period);
+endfunction
+
+function automatic int ack_last(input int wait_cycles);
+  return ack_edge(real'(CORE_STAGES + 1 + wait_cycles) * core_period) + 1;
+endfunction
+
+function automatic int ack_last_simulated(input int wait_cycles);
+  return ack_edge(real'(CORE_STAGES + wait_cycles) * core_period);
+endfunction
+
+task automatic show_ack_window();
+  $display("%s: reg_ack first seen %0d to %0d control edges after the request, %0d to %0d in simulation, rule commands by %0d (%0d in simulation)",
+           test_name, ack_first(), ack_last(0), ack_first(), ack_last_simulated(0),
+           ack_last(COMMAND_WAIT_CYCLES), ack_last_simulated(COMMAND_WAIT_CYCLES));
+endtask
+
 task automatic check_ack_time();
+  int wait_cycles;
   if (access_exempt) begin
     return;
   end
-  if (host_addr == REG_RULE_CMD && host_we) begin
-    if (ack_edges > ACK_COMMAND_EDGES) begin
-      fail($sformatf("rule command acknowledged %0d control edges after the request", ack_edges));
-    end
-  end else if (ack_edges < 8 || ack_edges > 10) begin
-    fail($sformatf("access to 0x%03h acknowledged %0d control edges after the request, expected 8 to 10", host_addr, ack_edges));
+  wait_cycles = (host_addr == REG_RULE_CMD && host_we) ? COMMAND_WAIT_CYCLES : 0;
+  // a failed rule command is acknowledged at once, so commands have no lower bound
+  if (wait_cycles != 0 && ack_edges > ack_last(wait_cycles)) begin
+    fail($sformatf("rule command acknowledged %0d control edges after the request, the interface allows %0d",
+                   ack_edges, ack_last(wait_cycles)));
+  end else if (wait_cycles == 0 && (ack_edges < ack_first() || ack_edges > ack_last(0))) begin
+    fail($sformatf("access to 0x%03h acknowledged %0d control edges after the request, the interface allows %0d to %0d",
+                   host_addr, ack_edges, ack_first(), ack_last(0)));
+  end else if (host_start >= core_release_cycle + SETTLE_CYCLES && ack_edges > ack_last_simulated(wait_cycles)) begin
+    fail($sformatf("access to 0x%03h acknowledged %0d control edges after the request, at most %0d in simulation",
+                   host_addr, ack_edges, ack_last_simulated(wait_cycles)));
   end
 endtask
 
@@ -160,6 +202,7 @@ task automatic core_reset_release(input int header_cycles, input int pop_cycles)
   @(posedge core_clk);
   #(core_period * 0.41);
   core_rst_n = 1'b1;
+  core_release_cycle = cycle;
   raise_at_once = 1'b1;
   fork
     watch_release(header_cycles, pop_cycles);
