@@ -1,33 +1,10 @@
-# 135 MHz grade: an early clock branch for the queue macros, built after the
-# clock tree as a designed offset.
-#
-# A read of the 512x64 queue macros takes 6.4 to 7.1 ns from clock to output
-# at the slow corner, and its capture flops need 0.29 to 0.34 ns of setup and
-# 0.26 ns of uncertainty: at 7.40 ns the read fails if the macro sees the
-# clock when its capture flops do. The macros' address and data pins have
-# time to spare, so the macros are clocked ahead of their capture flops.
-#
-# The base flow has hung each macro's clock pin on a leaf net of its capture
-# flops. Here, with the tree built and the constraints read again:
-#  1. the worst setup slack of each macro's read data at its capture flops is
-#     taken from the timer, with that leaf connection: the Liberty figures of
-#     the placed design (clock to output at the pin's slew and load, flop
-#     setup, uncertainty, derates). The clock must reach the macro earlier by
-#     what that slack lacks, plus EARLY_CLOCK_MARGIN for the routes still to
-#     come: that is the target arrival at the macro's clock pin.
-#  2. the tree nets above that leaf, up to the root, are the taps. For each,
-#     a buffer is placed beside the tap net's driver and drives the macro's
-#     clock pin on a net of its own, so the rest of the tree keeps its loads
-#     but for one buffer input, and the arrival at the clock pin is timed.
-#  3. the latest tap that still meets the target is kept; with none, the
-#     earliest. The figures of every tap are printed.
-#
-# Settings: EARLY_CLOCK_MASTER (the macro), EARLY_CLOCK_MARGIN (ns).
+# Early clock branch for the queue macros of the 135 MHz grade
 
 set early_block [ord::get_db_block]
 set early_db [ord::get_db]
 set early_dbu [$early_block getDbUnitsPerMicron]
 set early_master_name $::env(EARLY_CLOCK_MASTER)
+# ns kept in hand for the routes still to come
 set early_margin $::env(EARLY_CLOCK_MARGIN)
 set early_fanout_limit 8
 
@@ -133,6 +110,8 @@ foreach inst [$early_block getInsts] {
   }
   set name [$inst getName]
   set clock_pin [$inst findITerm A_CLK]
+
+  # the base tree hangs the macro on a leaf net of its capture flops
   set leaf [$clock_pin getNet]
   if {$leaf eq "NULL"} {
     error "$name/A_CLK has no clock net"
@@ -143,6 +122,11 @@ foreach inst [$early_block getInsts] {
   }
 
   # 1. the need, with the macro on its capture flops' leaf
+  # A 512x64 read takes up to 7.1 ns at the slow corner, so with the capture
+  # flops' setup and the uncertainty it fails at 7.40 ns unless the macro sees
+  # the clock first. Its address and data pins have time to spare. The timer
+  # gives the read's setup slack from the placed design's Liberty figures, and
+  # the clock must arrive earlier by what that slack lacks, plus the margin.
   set leaf_arrival [get_property [early_pin $inst A_CLK] arrival_max_rise]
   lassign [early_slacks $flops] leaf_setup leaf_hold
   set capture [early_capture_arrival $flops]
@@ -150,7 +134,11 @@ foreach inst [$early_block getInsts] {
   utl::info FLW 920 [format "%s: on leaf %s the clock arrives at %.3f ns, the capture flops at %.3f ns (mean); read setup slack %+.3f ns, so the clock must arrive by %.3f ns (margin %.2f ns), %.3f ns before the capture flops" \
     $name [$leaf getName] $leaf_arrival $capture $leaf_setup $target $early_margin [expr {$capture - $target}]]
 
-  # 2. each tap above the leaf
+  # 2. each tap above the leaf, up to the root
+  # A trial buffer beside the tap's driver drives the macro's clock pin on a
+  # net of its own, so the rest of the tree keeps its loads but for one buffer
+  # input, and the arrival at the pin is timed. The figures of every tap are
+  # printed.
   $clock_pin disconnect
   lassign [lrange [$clock_pin getAvgXY] 1 2] pin_x pin_y
   set branch [odb::dbNet_create $early_block "early_clock_$early_count"]
