@@ -198,5 +198,5 @@ This review read the plan's section on the 135 MHz grade against the requirement
    * - 28
      - Found in the first sign-off run of ``cqm_135``, not by the review: the testbench expects every register acknowledge 8 to 10 control edges after the request, a window worked out for a 115 MHz core clock. At 7.40 ns the four core cycles of the crossing take 5.2 ns less, and some acknowledges come after 7 edges, so every run of the locked bench fails on the unchanged RTL, and coverage, mutants, gate simulation, power and drop of ``cqm_135`` are not judged by sign-off.
      - serious
-     - None in the bench, which is locked for this release: the bench items of ``cqm_135`` stand in ``tb/pending`` with this reason. The RTL is not changed to meet a window of the other clock. The interface specification gives the window at both clocks (7 to 10 edges at 135 MHz).
-     - ``make g135-bench``: the twelve runs at 7.40 ns with the error limit lifted, each of which must end its script with no error but acknowledges one edge early (``scripts/ack_window.py``; it fails on the release-1.0 RTL). The bench's window is to be widened when the bench may change.
+     - The bench is no longer locked, while the generated cases stay as they are. It derives the acknowledge window from the two periods it runs with, by the rule of the interface specification (Register port): 8 to 10 control edges at 8.70 ns, as before, and 7 to 9 at 7.40 ns. A rule command's bound comes from the same stages (40 and 35 edges, where the bench had a fixed 42). An access started 17 or more core cycles after a core reset is also held to the bound of a simulation, in which a synchronizer never takes the later edge (8 edges at both clocks), because the window alone passes a crossing one edge longer. The RTL is unchanged.
+     - Sign-off's bench at both periods (``cqm`` at 8.70 ns, ``cqm_135`` at 7.40 ns) and CI (the bench check at 8.70 ns, ``make g135-bench`` at 7.40 ns). ``make ack-faults``: copies of the RTL whose crossing is one control edge longer or shorter fail every run at both clocks, the longer one only by the simulation bound. Sign-off plants both copies as faults at ``cqm`` and ``cqm_135`` (``runs/10_release_1_2_1.rst``).

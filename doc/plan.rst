@@ -256,7 +256,7 @@ The first layout of the grade (``runs/09_grade_135.rst``) derived offsets of 0.2
 Verification
 ^^^^^^^^^^^^
 
-The testbench and the generated cases are locked for this grade, and they must pass unchanged on the RTL and the netlists of ``cqm_135``. A fault found in them is listed and not mended while the grade is built, and a mutant that survives in new logic is listed too. Equivalence proves the ``cqm_135`` netlist equal to the RTL it was built from. Coverage and mutants are judged as at ``cqm``. The first sign-off run of the grade found such a fault: the bench's window for the register acknowledge, 8 to 10 control edges, holds only at 115 MHz, and at 7.40 ns some acknowledges come after 7. Its items stand in ``tb/pending``, and ``make g135-bench`` judges the runs at 7.40 ns against the window of that clock (design review, row 28).
+The generated cases must pass unchanged on the RTL and the netlists of ``cqm_135``. Equivalence proves the ``cqm_135`` netlist equal to the RTL it was built from. Coverage and mutants are judged as at ``cqm``. The first sign-off run of the grade found a fault in the bench, which was then locked: its window for the register acknowledge, 8 to 10 control edges, holds only at 115 MHz, and at 7.40 ns some acknowledges come after 7. Release 1.2 listed the grade's bench items as open. In release 1.2.1 the bench derives the window from the two periods (see Verification), and sign-off judges every item of the grade at 7.40 ns (design review, row 28).
 
 Equivalence cannot show that a retimed stage behaves like release 1.1 at the ports, and the locked bench may not reach the collisions that such a stage can break. For example, a link write decided a cycle earlier misses a pop that frees its target in that cycle. So an RTL patch, if one is made, runs in lockstep with the release-1.1 RTL, every output compared in every cycle from reset, under the bench's stimulus and long random traffic with both resets. A patch that touches the queue manager's pipeline goes through its Murphi model again.
 
@@ -269,5 +269,7 @@ Verification
 ------------
 
 The Python reference model in ``model/`` writes the expected results of directed and random cases into ``tests/cases/``. The self-checking testbench in ``tb/`` was written from this specification and the interface specification, not from the RTL. It has twelve runs, listed in the design review with the findings they cover. The workload run prints ``FIGURE frame_cycles``, the mean number of cycles between classification results over 80 passes after the first eight, counted where the results show at the ports: a queued frame raising its flow's backlog, or a release.
+
+The bench runs at the core period that it is given and at the 20.0 ns control period, and every figure in it that depends on the ratio of the two is derived from them. The only such figures are the acknowledge bounds of the register port. The bench computes them from the crossing's stages by the rule that the interface specification gives (Register port): the window that a host may rely on, the narrower bound of a simulation, where no synchronizer resolves late, and the bound of a rule command, which waits for up to 69 more core cycles. Each run prints them. The generated cases hold three more figures that depend on the ratio, written for 8.70 ns: the acknowledge counts of the first access after a control reset (11 edges) and after a core reset (11 to 13), and each run's watchdog, which is about one and a half times the run's length in core cycles. The counts are exact at the bench's clock phase, and all three still hold at 7.40 ns, where register traffic takes up to 18% more core cycles.
 
 The queue manager's protocol was model-checked in Murphi before its RTL was written. ``model/queue_messages.m`` checks the messages (enqueue, pop request and response, release) and ``model/queue_pipeline.m`` the pipeline cycle by cycle, both at two flows and four descriptors in two macros. The queue manager's section above lists what they check, what they found and what they leave out.
