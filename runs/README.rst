@@ -215,7 +215,16 @@ Each run that decided something has a record in this folder, and the table gathe
      - 0 (router), 0 (deck)
      - 1.040 (``cqm_135``)
      - 09
+   * - Release 1.2.1, all three levels, commit 9f675d2 (run 9)
+     - ``make signoff`` in one piece on an empty build folder with the bench's window from the clock periods: the same layouts bit for bit, SIGNOFF PASS at all three levels; ``make release`` on its layouts: PASS at all three levels
+     - +0.350 (``cqm_135``)
+     - 0
+     - +0.077 (``cqm_135``)
+     -
+     - 0 (router), 0 (deck)
+     - 1.040 (``cqm_135``)
+     - 10
 
-The check-line files ``signoff_*.txt`` and ``release_*.txt`` hold the latest whole run, run 8; those of earlier runs are in the history, at the commits that their records name.
+The check-line files ``signoff_*.txt`` and ``release_*.txt`` hold the latest whole run, run 9; those of earlier runs are in the history, at the commits that their records name.
 
-Records: ``01_first_synthesis.rst`` (first synthesis and the size parameter), ``02_layout_closure.rst`` (layouts 1 to 10), ``03_full_rtl.rst`` (the full RTL in the final outline, its whole sign-off and the peak-rate layout), ``04_closure.rst`` (site density, decap and spare cells, ``make signoff`` in one piece), ``05_mutant_draws.rst`` (mutant draws 2 to 5 and the pop figures), ``06_release_1_1_verification.rst`` (model, testbench, coverage and mutants of release 1.1), ``07_eco_release_1_1.rst`` (the metal-only change of the base layout), ``08_release_1_1_signoff.rst`` (``make signoff`` of release 1.1 in one piece, and ``make release``), ``09_grade_135.rst`` (the 135 MHz grade: where the time went, the early clock branch, stages, site density, the bench at 7.40 ns, power estimate, and ``make signoff`` of release 1.2).
+Records: ``01_first_synthesis.rst`` (first synthesis and the size parameter), ``02_layout_closure.rst`` (layouts 1 to 10), ``03_full_rtl.rst`` (the full RTL in the final outline, its whole sign-off and the peak-rate layout), ``04_closure.rst`` (site density, decap and spare cells, ``make signoff`` in one piece), ``05_mutant_draws.rst`` (mutant draws 2 to 5 and the pop figures), ``06_release_1_1_verification.rst`` (model, testbench, coverage and mutants of release 1.1), ``07_eco_release_1_1.rst`` (the metal-only change of the base layout), ``08_release_1_1_signoff.rst`` (``make signoff`` of release 1.1 in one piece, and ``make release``), ``09_grade_135.rst`` (the 135 MHz grade: where the time went, the early clock branch, stages, site density, the bench at 7.40 ns, power estimate, and ``make signoff`` of release 1.2), ``10_release_1_2_1.rst`` (the bench's acknowledge window from the clock periods, the broken copies of the crossing, and ``make signoff`` and ``make release`` of release 1.2.1).

@@ -14,11 +14,18 @@ cqm,exceptions,10
 cqm,hold_slack_ns,0.079419
 cqm,max_delays_ns,8.7
 cqm,period_ns,8.7
-cqm,power_mw,95.0899
+cqm,power_mw,95.0902
 cqm,setup_slack_ns,1.12817
 cqm,synth_cells,40711
 cqm,timed_endpoints,48218
-cqm,wire_length_um,5.24234e+06
+cqm,wire_length_um,5.24277e+06
+cqm_135,bench_frame_cycles,16
+cqm_135,bench_frame_cycles_commits,16.31
+cqm_135,bench_pop_latency_cycles,5
+cqm_135,bench_pop_spacing_cycles,2
+cqm_135,bench_release_spacing_cycles,1
+cqm_135,bench_stream_end_ns,331661
+cqm_135,bench_stream_start_ns,293773
 cqm_135,cell_area_um2,1.04012e+06
 cqm_135,core_area_um2,3.57239e+06
 cqm_135,die_area_um2,3.6317e+06
@@ -27,6 +34,7 @@ cqm_135,exceptions,10
 cqm_135,hold_slack_ns,0.076665
 cqm_135,max_delays_ns,7.4
 cqm_135,period_ns,7.4
+cqm_135,power_mw,112.488
 cqm_135,setup_slack_ns,0.350126
 cqm_135,synth_cells,40888
 cqm_135,timed_endpoints,48206
@@ -38,16 +46,16 @@ cqm_peak,bench_pop_spacing_cycles,2
 cqm_peak,bench_release_spacing_cycles,1
 cqm_peak,bench_stream_end_ns,350079
 cqm_peak,bench_stream_start_ns,305535
-cqm_peak,cell_area_um2,1.09167e+06
+cqm_peak,cell_area_um2,1.09609e+06
 cqm_peak,core_area_um2,3.57239e+06
 cqm_peak,die_area_um2,3.6317e+06
 cqm_peak,excepted_endpoints,10048
 cqm_peak,exceptions,10
-cqm_peak,hold_slack_ns,0.098428
+cqm_peak,hold_slack_ns,0.085352
 cqm_peak,max_delays_ns,8.7
 cqm_peak,period_ns,8.7
-cqm_peak,power_mw,96.5635
-cqm_peak,setup_slack_ns,1.04078
+cqm_peak,power_mw,95.7681
+cqm_peak,setup_slack_ns,0.962164
 cqm_peak,synth_cells,44141
 cqm_peak,timed_endpoints,52110
-cqm_peak,wire_length_um,5.54512e+06
+cqm_peak,wire_length_um,5.51979e+06

@@ -1,0 +1,169 @@
+CQM release notes
+=================
+
+Release 1.2.1
+-------------
+
+What changed in the bench, and why. Release 1.2 left level ``cqm_135`` **SIGNOFF OPEN** because the testbench, locked for that release, expected every register acknowledge 8 to 10 control edges after the request, which is the window of the 115 MHz clock. In release 1.2.1 the bench derives the window from the two clock periods by the rule that the interface specification states once, in its section Register port. The request passes its two control flops and six core edges (two synchronizer stages, the bus request, the decode, the done flag and the acknowledge flop). The acknowledge then passes two control synchronizer stages and the acknowledge flop, and the host samples it at the next edge. A synchronizer takes a level at the first receiving edge, or at the second when the change falls near an edge. The rule gives 8 to 10 edges at 8.70 ns, as before, and 7 to 9 at 7.40 ns.
+
+A synchronizer in simulation never takes the later edge, so the bench also holds every access that starts clear of a core reset to a narrower bound of 8 edges at both clocks. The interface window alone let a copy of the RTL whose crossing is one control edge longer pass at both clocks, and this bound catches it. The bound for a ``REG_RULE_CMD`` write comes from the same stages plus 69 core cycles (a pass that has just started, the commit slot and the done flag). It is 40 edges at 8.70 ns and 35 at 7.40 ns, where the bench had a fixed 42. Copies of the crossing that are one control edge longer and one shorter fail at both clocks (``make ack-faults``), and sign-off plants both as faults at ``cqm`` and ``cqm_135``. Nothing else in ``tb/`` changed. The RTL is that of release 1.1.
+
+Layout. The layouts and views are those of release 1.2, bit for bit. The grade's final DEF now has a checksum (``eco/grade_135_1_2.sha256``), which ``make signoff`` checks together with those of the rebuilt release-1.0 layout and the release-1.1 peak-rate layout.
+
+Power and drop. The own estimates of power and drop that stood in for sign-off at ``cqm_135`` (``make g135-power-estimate``, ``make power-estimate``) are retired, and so is the script that judged the acknowledge window (``scripts/ack_window.py``). Sign-off now measures the grade on the workload at 112.5 mW, with 0.15% (1.75 mV) of drop on VSS and 0.11% (1.35 mV) on VDD, against 112.3 mW and 0.15% (1.751 mV on VSS) by the estimate of release 1.2.
+
+The figures below are from run 9 of ``runs/10_release_1_2_1.rst``, ``make signoff`` in one piece from a clean clone of commit ``9f675d2`` on an empty build folder. Release 1.2.1 is the commit that records that run and the ``make release`` run on its layouts. The three levels give **SIGNOFF PASS**, and ``make release`` passes at all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core clock
+     - Setup
+     - Hold
+     - Power
+     - Drop
+     - ``REG_ID``
+   * - ``cqm``
+     - 8.70 ns
+     - +1.128 ns
+     - +0.079 ns
+     - 95.1 mW
+     - 0.16%
+     - 0x43514D11
+   * - ``cqm_peak``
+     - 8.70 ns
+     - +0.962 ns
+     - +0.085 ns
+     - 95.8 mW
+     - 0.20%
+     - 0x43514D12
+   * - ``cqm_135``
+     - 7.40 ns
+     - +0.350 ns
+     - +0.077 ns
+     - 112.5 mW
+     - 0.15%
+     - 0x43514D11
+
+Open items at release 1.2.1, none of them a sign-off item: the cell counts, the eight invisible mutants, the peak-rate setup margin, and the assumed feed points and black-box SRAMs.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``ef27231``. Its layouts and figures are those of run 7 (``make signoff`` in one piece from a clean clone of commit ``01b07f3``), rebuilt bit for bit by run 8 from a clean clone of commit ``b151141`` on an empty build folder (``runs/09_grade_135.rst``). The commits after ``01b07f3`` add the own estimate of power and drop and its figures in ``tb/pending`` (whose rows keep their keys), the grade's checks in CI and the folder that its bench run needs in a clean checkout, the make file's reading of an OPEN verdict (run 7's last line read FAILED for want of it), one procedure of the early clock script that gives the same layout bit for bit, documents and run records. The commits after ``b151141`` take the grade through placement in CI with its floorplan, scan, equivalence and early sign-off checks, move the own power estimate into OpenROAD (which gives the base sign-off's power and drop), and record run 8. ``make release`` ran on run 8's layouts at commit ``df035e3``.
+
+What changed, and why. A chip variant runs the core clock at 135 MHz, so the base revision of release 1.1 is laid out again for 7.40 ns as level ``cqm_135``, with the same RTL, cycle behaviour, ``REG_ID``, outline, pins, pin order and supply pins. The levels ``cqm`` and ``cqm_peak`` are those of release 1.1 and are rebuilt unchanged. Every port keeps its share of the period (``constraints/cqm_135_*.sdc``). The policer counts cycles, so the same ``REG_RATE`` polices 17.4% more traffic at 135 MHz, and ``REG_ID`` reads the same in both grades. The driver scales every rate by the core clock, which it takes from the chip's variant (``doc/integration.rst`` has the rate table at both clocks).
+
+Layout. The grade is built in a copy of the tree with ``eco/grade_135.patch``, so that the scripts of the other levels stay as they are. A 512x64 read of the queue macros does not fit 7.40 ns with the macro clocked beside its capture flops. After the clock tree, ``eco/grade_135_macro_clock.tcl`` therefore derives the offset that the read needs from the timer on the placed design, plus 0.25 ns, and hangs each queue macro on a higher tap of the tree through a buffer of its own. On the routed layout the two macros are clocked 0.50 and 0.36 ns ahead of their capture flops, with +0.45 and +0.35 ns of read setup at the slow corner and about 2 ns of capture hold at the fast corner. Everything else closed by the flow's own repairs at the new constraints. No RTL step was needed, so there is no RTL patch. The sites stay at 59.7% at most on the plan's definition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core clock
+     - Setup
+     - Hold
+     - Power
+     - Drop
+     - ``REG_ID``
+   * - ``cqm``
+     - 8.70 ns
+     - +1.128 ns
+     - +0.079 ns
+     - 95.1 mW
+     - 0.16%
+     - 0x43514D11
+   * - ``cqm_peak``
+     - 8.70 ns
+     - +0.962 ns
+     - +0.085 ns
+     - 95.8 mW
+     - 0.20%
+     - 0x43514D12
+   * - ``cqm_135``
+     - 7.40 ns
+     - +0.350 ns
+     - +0.077 ns
+     - 112.3 mW (own estimate)
+     - 0.15% (own estimate)
+     - 0x43514D11
+
+Sign-off. Runs 7 and 8 gave **SIGNOFF PASS** at ``cqm`` and ``cqm_peak``, and the project's own checks passed on all three levels. The rebuilt release-1.0 layout and the release-1.1 peak-rate layout kept their DEF checksums after the grade's changes. ``cqm_135`` met every layout target of its limits at 7.40 ns (timing of both modes at three corners, port budgets, clocks, DRC, LVS, antennas, equivalence with the RTL, and pins, pin order and outline frozen against the base layout), but it was **SIGNOFF OPEN**. At 7.40 ns some acknowledges came after 7 edges, outside the bench's window, so every bench run failed there, and with it coverage, mutants, gate simulation, power, drop and the goals on bench figures of that level. These stood in ``tb/pending``. ``make g135-bench`` showed that the runs ended their scripts with no other error, and ``make g135-power-estimate`` gave 112.3 mW and 0.15% of drop by an own method that gave the base layout sign-off's figures within 0.2%. Its first version, in the layout tool, read the base 10% low in power, because that tool weighs the scan flops' internal power differently from the timer that sign-off uses. The estimate was therefore moved to OpenROAD. ``make release`` on run 8's layouts (at commit ``df035e3``), as on run 7's, passed the release bars at ``cqm`` and ``cqm_peak`` and failed at ``cqm_135`` for that reason alone, since the release bars allow no pending item (``runs/release_*.txt``). The bench's window was to be widened once the bench could change, and the RTL was not to be changed for it.
+
+Open items at release 1.2: the bench's acknowledge window at 135 MHz and the ``cqm_135`` items that depend on it, the cell counts, the eight invisible mutants, the peak-rate setup margin, and the assumed feed points and black-box SRAMs.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``0522fad``. Its layouts, views and figures are those of the ``make signoff`` run in one piece from a clean clone of commit ``4302716`` (run 6 of ``runs/08_release_1_1_signoff.rst``). The commits after ``4302716`` change only documents, run records and the floorplan picture of the peak-rate revision.
+
+What changed, and why. Release 1.0 dropped ``pop_rel_valid`` after one cycle whether or not the handle was taken, and offered it again two cycles later. That breaks the valid/ready rule that the requirements name for the pop port, and a burst builder that registers its ready from valid livelocks on it until classification stops. In release 1.1 the offer holds, with its handle and cause, until an edge where ``pop_rel_ready`` is high, and the next handle follows in the next cycle (``doc/interface.rst``, Release port). ``REG_ID`` gains a metal revision field in bits 7:4. The base revision reads 0x43514D11 and the peak-rate revision 0x43514D12 (0x43514D01 and 0x43514D02 in release 1.0).
+
+Base revision. Its release-1.0 layout had been handed off, so release 1.1 is a metal-only change of it, made by ``make eco-layout`` from the release-1.0 layout that ``make r10-layout`` rebuilds from committed files and checks against the handed-off DEF. No cell is added, moved or resized. The release channel needed no new gate, because the transfer gate and the clear of the offer only take other inputs. The ``REG_ID`` field takes a NAND2 and an inverter of spare group 12. Eleven nets were rerouted, on Metal1 to Metal3, with every other wire held. The masks that change are Metal1, Via1, Metal2, Via2 and Metal3. Via3 and all layers above are unchanged, which sign-off's frozen check holds. The record is ``runs/07_eco_release_1_1.rst``.
+
+Peak-rate revision. It takes the same RTL change, with the peak-rate patch renewed, as a full run in the same outline, pins, macros and grid. Its match site is screened every 40 um in placement, against 50 um in release 1.0, which keeps every site within the plan's 65% and the SRAM inputs within their slew limit (``runs/08_release_1_1_signoff.rst``).
+
+Verification. The Murphi model of the queue messages moved to the new channel and catches its new seeded fault, and the release run of the testbench drives four receivers, among them the registered-ready receiver and the rate case. It failed on the release-1.0 RTL and passes on release 1.1 (``runs/06_release_1_1_verification.rst``). Sign-off plants the release-1.0 RTL as a fault that the bench must catch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup
+     - Hold
+     - Power
+     - Drop
+     - ``REG_ID``
+     - Masks changed
+   * - ``cqm``
+     - +1.128 ns
+     - +0.079 ns
+     - 95.1 mW
+     - 0.16%
+     - 0x43514D11
+     - Metal1, Via1, Metal2, Via2, Metal3
+   * - ``cqm_peak``
+     - +0.962 ns
+     - +0.085 ns
+     - 95.8 mW
+     - 0.20%
+     - 0x43514D12
+     - all (full run), and its byte counting still needs the approval named in the integration notes
+
+Open items at the release, none of them a sign-off item:
+
+- Cell counts 33% and 34% over the specification's estimates (40,711 and 44,141 cells).
+- Eight mutants of the seeded draws that no test can see, listed in ``runs/05_mutant_draws.rst``. The peak-rate revision's mutants were drawn at the default seed only.
+- The peak-rate layout's setup margin is 0.962 ns, against 1.189 ns in release 1.0.
+- The ``REG_ID`` gates come from the spare group beside the read-back logic, which the placer put above the register bridge band, and not from a group in that band (``runs/07_eco_release_1_1.rst``).
+- The drop analysis rests on assumed TopMetal2 feed points every 150 um, and DRC and LVS take the SRAMs as the kit's black boxes.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``b90ace5`` (the repository keeps no tags). Its layouts, views and figures are those of the one-piece ``make signoff`` run of commit ``8f1754f`` (run 2 of ``runs/04_closure.rst``). On those layouts, ``make release`` ended in **SIGNOFF PASS** at both levels, with 31 checks passed and nothing open (``runs/release_cqm.txt`` and ``runs/release_cqm_peak.txt`` as they stood at ``b90ace5``). A further ``make signoff`` from a clean clone of ``b90ace5`` gave the same figures at both levels (run 3 of ``runs/04_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup
+     - Hold
+     - Power
+     - Drop
+     - ``REG_ID``
+   * - ``cqm``
+     - +1.128 ns
+     - +0.079 ns
+     - 95.1 mW
+     - 0.16%
+     - 0x43514D01
+   * - ``cqm_peak``
+     - +1.189 ns
+     - +0.094 ns
+     - 95.9 mW
+     - 0.12%
+     - 0x43514D02
+
+Its release channel offers each handle for one cycle and repeats it two cycles later, which breaks the valid/ready rule of the pop port. A receiver that registers its ready from valid livelocks on it, and classification then stops. Release 1.1 replaces it. The release-1.0 RTL stays in ``eco/release_1_0.patch``, and ``make r10-layout`` rebuilds the release-1.0 base layout from it and checks it against the handed-off DEF.
