@@ -48,7 +48,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the generated test cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks (the bench at 8.70 ns among them), and takes the layout flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL and the sign-off command's early checks. The 135 MHz grade gets the same layout steps in its patched copy, after a check of its sign-off configuration, and its bench runs at 7.40 ns (`make g135-bench`). The testbench alone judges both bench runs, with no separate script for the acknowledge window. In a clean clone of commit `9f675d2` with an empty HOME, `.ci/run` passed in 12 minutes 18 seconds with the layout steps of a whole `make signoff` running beside it.
+It checks the generated test cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks (the bench at 8.70 ns among them), and takes the layout flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL and the sign-off command's early checks. The 135 MHz grade gets the same layout steps in its patched copy, after a check of its sign-off configuration, and its bench runs at 7.40 ns (`make g135-bench`). The testbench alone judges both bench runs, with no separate script for the acknowledge window. In a clean clone of commit `ef32161` with an empty HOME, `.ci/run` passed in 8 minutes 50 seconds on an otherwise idle machine (12 minutes 18 seconds at `9f675d2`, with the layout steps of a whole `make signoff` beside it).
 
 Other targets:
 
