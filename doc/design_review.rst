@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second round of cases was raised later against the plan as it stood. The late change of release 1.1 and the 135 MHz grade of release 1.2 had the same review. Each row gives the failing case, its severity, what changed, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are in ``tb/cqm_tb.sv``, layout runs in ``runs/``.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second round of cases was raised later against the plan as it stood. The late change of release 1.1, the 135 MHz grade of release 1.2 and the two-step rule read of release 1.3 had the same review. Each row gives the failing case, its severity, what changed, and the bench run (``+test=NAME``) or layout run that covers it. Bench runs are in ``tb/cqm_tb.sv``, layout runs in ``runs/``.
 
 First round
 -----------
@@ -200,3 +200,43 @@ This review read the plan's section on the 135 MHz grade against the requirement
      - serious
      - The bench is no longer locked, while the generated cases stay as they are. It derives the acknowledge window from the two periods it runs with, by the rule of the interface specification (Register port): 8 to 10 control edges at 8.70 ns, as before, and 7 to 9 at 7.40 ns. A rule command's bound comes from the same stages (40 and 35 edges, where the bench had a fixed 42). An access started 17 or more core cycles after a core reset is also held to the bound of a simulation, in which a synchronizer never takes the later edge (8 edges at both clocks), because the window alone passes a crossing one edge longer. The RTL is unchanged.
      - Sign-off's bench at both periods (``cqm`` at 8.70 ns, ``cqm_135`` at 7.40 ns) and CI (the bench check at 8.70 ns, ``make g135-bench`` at 7.40 ns). ``make ack-faults``: copies of the RTL whose crossing is one control edge longer or shorter fail every run at both clocks, the longer one only by the simulation bound. Sign-off plants both copies as faults at ``cqm`` and ``cqm_135`` (``runs/10_release_1_2_1.rst``).
+
+Release 1.3, two-step rule read
+-------------------------------
+
+This review read the plan's section on the power recovery, as first written with a screen on macros 0 and 2, against the requirements, the match path's unit specification, the locked testbench and the workload's table in the reference model. It found the classification itself unchanged by a screen, and the valid bit's travel, the reset and the scan rules sound. It raised two serious faults and three minor ones, rows 29 to 33 below. The plan's section was rewritten with each fix, and its read rates were worked out again from the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - On the workload, 52 of the 192 rules test only ports or VLAN and PCP, and nearly every source prefix of /22 or shorter covers all of the workload's sources. In passes of four keys a screen on macros 0 and 2 passes 50% of the bank rows, so the banks would draw 40.5 mW and the block about 80 mW, against the 76 mW first planned.
+     - serious
+     - Step A reads macros 2 and 3, which hold every enable, the prefix lengths and the small fields. Step B reads macro 0 only for a rule with a prefix length and macro 1 only for one with a port test. By the model that reads 8.38 macros a cycle, 16.3 mW below release 1.1, and the target becomes 80.0 mW.
+     - Sign-off's power goal at ``cqm_lp``. ``make lp-read-rates`` (the model's rates) against the bench's count of reads on the workload run (``make lp-compare``).
+   * - 30
+     - With k = 3 and a slot that waits until step B has left pass P, a commit costs 7 cycles and a read-back 4. The commits run then exceeds its tolerance of 10 cycles per 320 frames after four commands, the worst commit takes 72 cycles against the bench's bound of 69, and results drift to 2k late.
+     - serious
+     - Each slot is split along the two steps: macros 2 and 3 between two passes' step A, and macros 0 and 1 exactly k cycles later between the same passes' step B. A commit costs 4 cycles and a read-back 1, as before, and k is at most 3.
+     - The locked ``commits`` run, with its figure and every acknowledge bound, on ``cqm_lp``. ``make lp-compare``, with commands to rows 0 and 63 under traffic, and ``make lp-compare-fault`` on a copy that writes all four macros in step A's slot.
+   * - 31
+     - A flop next to the macros behind the result register at the match site adds a cycle, since the row reaches the capture flops two cycles after it is presented, so k becomes 4.
+     - minor
+     - The step-A result is registered at the match site and drives the enables of macros 0 and 1, as ``bank_rd_en`` does over about 0.9 mm.
+     - ``make lp-paths`` at placement, and sign-off's setup at ``cqm_lp``.
+   * - 32
+     - Read literally, "the next set closes k cycles earlier" sends a key accepted in cycle S - 1 to the following pass, so its result comes 64 + k cycles later, not k.
+     - minor
+     - The next set still closes in cycle S, and step B keeps its own copy of the held set's address and port fields, taken three cycles after the held set.
+     - ``make lp-compare``: every classification result exactly three cycles later than in release 1.1.
+   * - 33
+     - The bench's tail delays of 72 to 75 cycles put a decision from two cycles after a pop's decode to one before it. With k = 3 they fall two to five cycles after, so two queue-manager collisions (a frame linked behind another, and the free-cache refill) go unreached on ``cqm_lp``, and coverage and mutants of unchanged logic can lose them.
+     - minor
+     - The comparison run repeats those sweeps with the delays moved by k. A mutant in unchanged logic that only these sweeps killed is listed.
+     - ``make lp-compare``, and the mutant list of ``cqm_lp``.

@@ -140,7 +140,7 @@ The base revision is made in two speed grades, which differ only in the core clo
      - Backlog bus
      - Register port
    * - 115 MHz
-     - ``cqm``, ``cqm_peak``
+     - ``cqm``, ``cqm_peak``, ``cqm_lp``
      - 8.70 ns
      - 4.35 ns
      - 3.05 ns
@@ -243,6 +243,8 @@ Classification runs in passes of 64 cycles over the whole table, each against up
 
 A rule change is atomic for a pass. A pass compares every frame against either the old rule or the new one, never a mix of the two or of their valid bits.
 
+In ``cqm_lp``, the base revision of release 1.3 with the two-step rule read, every frame leaves classification exactly 3 ``core_clk`` cycles later than in the base revision, so its descriptor is queued, its backlog counted and its handle released 3 cycles later. A lone frame at light load leaves classification 74 cycles after the parser takes it, against 71. A rule read-back is acknowledged 2 ``core_clk`` cycles later than in the base revision, which stays within the bound of the register port. Nothing else that a port sees changes: throughput, order, the rule commands' effect on passes, registers, ``REG_ID`` and every other timing are those of release 1.1.
+
 Policer
 -------
 
@@ -295,7 +297,7 @@ The register port is a four-phase handshake on ``ctl_clk``.
 
 An access crosses the clock boundary twice. The request passes two ``ctl_clk`` flops (the port register and the request flop), then six ``core_clk`` edges (two synchronizer stages, the bus request, the decode, the done flag and the acknowledge flop). The acknowledge passes two ``ctl_clk`` synchronizer stages and the acknowledge flop, and the host samples ``reg_ack`` at the edge after that. A synchronizer takes a changed level at the first receiving edge after the change, or at the second when the first edge falls so close to the change that its first stage resolves to the old level. With core period Tcore and control period Tctl, the core raises its acknowledge a time t after the request flop changes, where t lies between 5 Tcore and 6 Tcore, or up to 7 Tcore with the later synchronizer edge. The host first sees ``reg_ack`` high at control edge 6 + floor(t / Tctl) after ``reg_req`` rises, or one edge later with the later synchronizer edge. Edges are counted from the first edge after the rise.
 
-So ``reg_ack`` is first seen 6 + floor(5 Tcore / Tctl) to 7 + floor(7 Tcore / Tctl) edges after ``reg_req`` rises. At 115 MHz (8.70 ns) this is 8 to 10 edges, and in the 135 MHz grade (7.40 ns) 7 to 9. A simulation never takes the later synchronizer edge, so there the count is at most 6 + floor(6 Tcore / Tctl), which is 8 at both clocks. A write of ``REG_RULE_CMD`` is acknowledged only when the command is complete. Its done flag can wait for a pass that has just started (64 cycles), the commit slot (4 cycles) and one more flop, which adds 69 ``core_clk`` cycles to t, so the acknowledge is seen by edge 40 at 8.70 ns and by edge 35 at 7.40 ns. A command that fails is acknowledged as quickly as any other access. After a core reset the core ignores requests for 15 cycles behind its two reset synchronizer stages, so an access that starts within 17 cycles of the reset's release can take longer.
+So ``reg_ack`` is first seen 6 + floor(5 Tcore / Tctl) to 7 + floor(7 Tcore / Tctl) edges after ``reg_req`` rises. At 115 MHz (8.70 ns) this is 8 to 10 edges, and in the 135 MHz grade (7.40 ns) 7 to 9. A simulation never takes the later synchronizer edge, so there the count is at most 6 + floor(6 Tcore / Tctl), which is 8 at both clocks. A write of ``REG_RULE_CMD`` is acknowledged only when the command is complete. Its done flag can wait for a pass that has just started (64 cycles), the commit slot (4 cycles) and one more flop, which adds 69 ``core_clk`` cycles to t, so the acknowledge is seen by edge 40 at 8.70 ns and by edge 35 at 7.40 ns. In ``cqm_lp`` a read-back waits no longer than a commit, since its one-cycle slot is followed by the three cycles of step B. A command that fails is acknowledged as quickly as any other access. After a core reset the core ignores requests for 15 cycles behind its two reset synchronizer stages, so an access that starts within 17 cycles of the reset's release can take longer.
 
 Registers
 ~~~~~~~~~
@@ -435,8 +437,11 @@ Revision
    * - 1.2, 135 MHz grade
      - 0x43514D11
      - not made
+   * - 1.3, two-step rule read
+     - 0x43514D11
+     - not made
 
-The metal revision tells release 1.1, whose release port holds its offer as described above, from release 1.0, which offered each released handle for one cycle only. The layout revision tells whether the peak-rate registers exist. The 135 MHz grade is the base revision of release 1.1 at a faster clock and reads as that revision.
+The metal revision tells release 1.1, whose release port holds its offer as described above, from release 1.0, which offered each released handle for one cycle only. The layout revision tells whether the peak-rate registers exist. The 135 MHz grade is the base revision of release 1.1 at a faster clock, and release 1.3 is that revision with a longer classification latency. Both read as the base revision of release 1.1.
 
 Rule commands
 ~~~~~~~~~~~~~

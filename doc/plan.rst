@@ -265,6 +265,72 @@ Release
 
 ``make signoff`` builds and judges the three levels from a clean clone, and ``make release`` must pass on all three. For ``cqm_135`` it cannot while the bench's acknowledge window stands, since the release bars allow no pending item. The views of ``cqm_135`` are built as for the other levels (``make g135-views``), with timing reports at 7.40 ns, and ``make g135-compare`` shows that its pins, pin order, outline and supply pins equal those of the base layout. The README gains the grade as a column of its targets table and a release 1.2 section.
 
+Release 1.3, the two-step rule read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's power budget wants the classifier cheaper on the sustained workload. In run 9 sign-off gives the base revision 95.1 mW on that workload at the typical corner, 55.6 mW of it in the SRAMs and 9.9 mW in the clock tree. Nearly all of the SRAM share is the rule banks. Each of the twelve 64x64 macros is read in every cycle of a pass, and a read costs 39.05 pJ at the typical corner by the Liberty, so the banks draw 12 x 39.05 pJ x 115 MHz = 53.9 mW. The queue macros, used only on enqueue, pop and release, take about 1.7 mW.
+
+Release 1.3 reads each row in two steps, as level ``cqm_lp``: the base revision at 115 MHz with the function, register map, ``REG_ID``, throughput, outline, pins and supply pins of release 1.1. Step A reads macros 2 and 3, which hold every enable, the prefix lengths and the small fields, and step B reads macro 0 only for a rule with a prefix length and macro 1 only for one with a port test, and only while some held key is still alive. The match path section gives the pipeline, the command slots and the reset. Software sees nothing new but a classification latency three cycles longer, and a read-back acknowledged two cycles later. The levels ``cqm``, ``cqm_peak`` and ``cqm_135`` stay as released.
+
+Read rates
+^^^^^^^^^^
+
+The reference model gives the rates on the workload's own table of 192 rules and its 352 frames, taken in passes of four (``make lp-read-rates``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Workload table
+     - Open table
+     - Release 1.1
+   * - Bank rows where some held key survives step A
+     - 73.5%
+     - 100%
+     -
+   * - Bank rows that read macro 0
+     - 48.4%
+     - 100%
+     - 100%
+   * - Bank rows that read macro 1
+     - 31.0%
+     - 100%
+     - 100%
+   * - Macros read per cycle of a pass
+     - 8.38
+     - 12
+     - 12
+   * - Rule bank power, 39.05 pJ a read at 115 MHz
+     - 37.6 mW
+     - 53.9 mW
+     - 53.9 mW
+
+The counts are over 88 passes, 16,896 bank rows: 12,422 survive step A, 8,175 read macro 0 and 5,236 read macro 1. Single passes read 7.64 to 8.69 macros a cycle. The open table is the workload table with every step-A test switched off and a prefix and a port test added to each rule that had none (``model/worst_workload.py``), so every held key survives and every row reads all four macros. A screen on macros 0 and 2, as first planned, passes 50.4% of bank rows and would read 9.02 macros a cycle (40.5 mW), because 88 of the workload's rules have no prefix and 52 of those test nothing in macros 0 and 2 (finding 29 of the design review). The bench's own count of reads on the workload run is in the integration notes.
+
+Budgets
+^^^^^^^
+
+The target is at most 80.0 mW on the sign-off workload, 16% below release 1.1. The step-B reads save 16.3 mW in the banks by the model's rates. Clock-gating the unread capture flops and keeping the step-B comparators still should save 1 to 2 mW more, against about 740 new flops: the step-B copy of the held keys (392), the carried alive masks, read requests, prefix lengths, port enables, priorities and flows (288), and the delayed row, enables and flags of pass control. So the block should come to about 77 to 79 mW. Cell count, utilization (about 51%), site density (at most 65%), timing, port budgets, insertion delay and drop keep the base targets.
+
+A table in which every rule survives step A and uses addresses and ports reads all twelve macros in every cycle, so its power is that of release 1.1 plus the overhead of the new flops. The integration notes give it from our own power run on such a table.
+
+A read order of four single-macro steps would save about 24.7 mW, but each step adds about 3 cycles, and the command bound of 69 cycles leaves room for only one such step. It would need a bench whose command bound follows the step skew.
+
+Implementation
+^^^^^^^^^^^^^^
+
+``make lp-TARGET`` applies ``eco/low_power.patch`` to a copy of the tree, RTL and model, and runs the flow's target there, with its output in ``build/lp``. The bench and the cases are not patched. The copy is a full run of the base flow with its floorplan, pins, pin order, supply pins, macro placement and grid, and its sign-off holds pins, pin order and outline to the base layout in a ``[frozen]`` table. The released layouts of the other levels keep their checksums.
+
+The new paths are the step-A comparators into the alive masks and read requests, the read requests' trip of about 0.9 mm to the enables of macros 0 and 1, the delayed row address to the same macros, the step-B comparators from the capture flops to the results, and the write bus, which now serves step B too. Each is a path of the kind that the base revision already closes: the requests take the place of ``bank_rd_en``, and the step-B comparators do less work than the base revision's full comparators. The first run stops at placement with these paths listed at the slow corner.
+
+Verification
+^^^^^^^^^^^^
+
+The bench and the generated cases are locked for this release and pass unchanged on the RTL and the netlists of ``cqm_lp``. ``make lp-cases`` shows that the copy's model gives the committed cases, and ``make lp-lint`` that the copy's RTL gives no lint warning that release 1.1 does not.
+
+Because the bench was written for release 1.1, ``make lp-compare`` runs ``cqm_lp`` beside the release-1.1 RTL. Under the bench's stimulus and long random traffic with random tables (tables whose every rule survives step A, tables with invalid rows, and commits, invalidates and read-backs under traffic to rows 0 and 63 among others) and both resets, both designs must give the same classification results in the same order, each exactly three cycles later in ``cqm_lp``, and the same acknowledge for every command. The bench's timed pop sweeps meet the queue manager's collisions three cycles off their target in ``cqm_lp`` (finding 33), so the comparison repeats them with the delays moved by three. It fails on a copy whose commit writes all four macros in step A's slot (``make lp-compare-fault``), and its short form runs in CI. A mutant that survives in the new logic, or in unchanged logic that only those sweeps reached, is listed, since the bench cannot gain a test in this release.
+
 Verification
 ------------
 

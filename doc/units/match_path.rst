@@ -358,3 +358,126 @@ The flops at D = 4 are below. Each further held key adds 147 flops to each key s
      -
 
 Pass control instantiates 4 x D + 1 clock gates (17 at D = 4), and their test enable is ``scan_en``. The banks pass ``test_mode`` to the SRAM wrappers, which hold the macro enables off during scan.
+
+Two-step rule read (``cqm_lp``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level ``cqm_lp`` reads each row in two steps, so that the macros of a row are read only while some held key can still match it. Everything above holds for it, with the changes in this section. ``eco/low_power.patch`` makes them in a copy of the RTL and of the reference model.
+
+Step A reads macros 2 and 3 of every bank on the pass row, exactly as the base revision reads all four. Its comparators test the valid bit, ``proto``, ``tos``, ``etype``, ``vlan_mode`` with ``vid``, and ``pcp`` against every held key, and register an alive mask of D bits per bank at the match site. In the same cycle they register two read requests per bank: macro 0 is wanted when the rule is valid, some key is alive and ``sa_plen`` or ``da_plen`` is not zero, and macro 1 when the rule is valid, some key is alive and ``sport_en`` or ``dport_en`` is set. These flops drive the enables of macros 0 and 1 directly, over the same distance as ``bank_rd_en``. Step B reads those macros k = 3 cycles after step A, at the row address delayed by three cycles, tests the address prefixes and the port ranges, and ANDs the result with the carried alive mask. A test whose macro was not read passes, because the rule does not use it. Priority and flow come from macro 3 and are carried from step A, so the merge is unchanged. The rule word's layout does not change.
+
+k is 3 because the step-A result cannot reach a macro enable any sooner. The row is captured two cycles after it is presented, and the comparators register one cycle later. A flop next to the macros would make k = 4 (finding 31 of the design review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Cycle
+     - S + r
+     - S + r + 1
+     - S + r + 2
+     - S + r + 3
+     - S + r + 4
+     - S + r + 5
+   * - Macros 2 and 3
+     - read row r
+     - output
+     - captured
+     -
+     -
+     -
+   * - Step A
+     -
+     -
+     - tests
+     - alive mask, read requests
+     -
+     -
+   * - Macros 0 and 1
+     -
+     -
+     -
+     - read row r if requested
+     - output
+     - captured if read
+   * - Step B
+     -
+     -
+     -
+     -
+     -
+     - tests
+
+The comparator results of row r are registered at the end of cycle S + r + 5, so they appear in S + r + 6, three cycles later than in the base revision. ``cmp_first``, ``cmp_last``, ``result_valid``, the result record and the classified-frame register follow three cycles later too, and the first frame of a pass is offered in S + 72. The next set still closes in cycle S and becomes the held set at the end of S + 1. Step B has its own copy of the held set's ``ip_valid``, ``sa``, ``da``, ``l4_valid``, ``sport`` and ``dport``, loaded at the end of S + 4, as row 0 reaches the capture flops of macros 0 and 1, so every key meets the same pass in both steps (finding 32).
+
+The units exchange these signals in addition to, or in place of, those of the base revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 18 46
+
+   * - Signal
+     - Width
+     - From, to
+     - Meaning
+   * - ``bank_rd_en``, ``bank_row``
+     - 1, 6
+     - pass control, banks
+     - Read the row in macros 2 and 3 of every bank (step A)
+   * - ``bank_wr_en``, ``bank_wr_macro``
+     - 3, 1
+     - pass control, banks
+     - Write macro 2 or 3 of this bank
+   * - ``bank_row_b``
+     - 6
+     - pass control, banks
+     - Row of macros 0 and 1, ``bank_row`` delayed by three cycles
+   * - ``bank_wr_en_b``, ``bank_wr_macro_b``
+     - 3, 1
+     - pass control, banks
+     - Write macro 0 or 1 of this bank, three cycles after the step-A writes
+   * - ``bank_rd_back``
+     - 3
+     - pass control, banks
+     - Read macros 0 and 1 of this bank for a read-back
+   * - ``match_read0``, ``match_read1``
+     - 3, 3
+     - match array, banks
+     - Step-B read requests of each bank, registered at the match site
+   * - ``held_key_b``
+     - D x 98
+     - pass control, match array
+     - Step B's copy of the held set's address and port fields
+   * - ``rule_read_high``
+     - 1
+     - pass control, registers
+     - Take the upper half of a read-back word
+
+The valid bit is sampled once, on the edge on which macros 2 and 3 read the row, and travels with the alive mask. Rows outside a pass, such as a read-back slot, are given to step A as invalid, so step B never reads for them.
+
+A macro that is not read keeps its output. The capture flops of each macro are clock-gated and load only in the cycle after their macro was read, and the prefix lengths and port enables reach the step-B comparators through flops gated in the same way. So in a row that step B does not read, neither the captured word nor the comparators' other operands change, and the comparators do not toggle. The step-B copy of the held set changes once per pass.
+
+Rule commands keep their slot and its cost to the passes. The slot is taken in step A's timeline between two passes, and step B's timeline has the same slot three cycles later, between the same two passes' step B. Let c be the first cycle of the slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Command
+     - Slot
+     - Action
+   * - Commit
+     - 4 cycles
+     - Writes macro 2 in cycle c and macro 3 in c + 1, and macros 0 and 1 in c + 3 and c + 4, one per cycle over ``bank_wr_data``. The valid bit is set at the end of c + 3, and ``rule_cmd_done`` is high in c + 4, as in the base revision. Macro 1 is written at the end of that cycle, before any pass or read-back can read the row.
+   * - Invalidate
+     - 1 cycle
+     - As in the base revision.
+   * - Read back
+     - 1 cycle
+     - Reads macros 2 and 3 in c and macros 0 and 1 in c + 3. The next pass may reload the step-A capture flops in c + 3, so the registers take the upper half of the word (staging words 4 to 7) in c + 2 (``rule_read_high``). ``rule_cmd_done`` is high in c + 4, and the registers take the lower half in c + 5, when it has reached its capture flops. The host cannot read a staging word before the acknowledge has crossed to ``ctl_clk``.
+
+So no pass sees a rule half old and half new. A commit costs the passes 4 cycles and an invalidate or a read-back 1, as before. Commits and invalidates are acknowledged in the same cycle as in the base revision, and a read-back two cycles later, so its worst latency under traffic becomes 68 cycles, equal to a commit's. The interface's bound of 69 core cycles holds with k = 3. A slot that waited until step B had left the pass would cost 7 cycles for a commit and break that bound (finding 30).
+
+A core reset clears the alive masks, the read requests and the flags that say which macro was read, so no macro is enabled by a stale mask after the reset. ``test_mode`` still holds every macro enable off in the SRAM wrappers, and the new clock gates take ``scan_en`` as their test enable, as the others do.
+
+Throughput and order do not change. A pass starts only when one of the two result records is free, and a record is freed three cycles later than in the base revision, when its last frame leaves. This moves a pass start only if ``cls_ready`` is held low for long enough to keep both records full, about 50 cycles. Then the results come more than three cycles late, but still in order.
