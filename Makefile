@@ -18,13 +18,14 @@ include tb/xcheck.mk
 include eco/peak.mk
 include eco/release.mk
 include eco/grade_135.mk
+include eco/low_power.mk
 
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PARALLEL ?= 2
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_OPTIONS ?=
 
-.PHONY: help ci ci-function ci-g135 model-tools signoff layouts
+.PHONY: help ci ci-function ci-g135 ci-lp model-tools signoff layouts
 
 # the model checker comes from the distribution's packages
 model-tools:
@@ -64,7 +65,20 @@ ci-g135: g135-src
 	signoff run signoff/cqm_135.toml --early $(G135_DIR)/flow/placed.def
 	$(MAKE) --no-print-directory g135-bench
 
-ci: cases-check ci-function flow-ci ci-g135
+# the level with the two-step rule read: its copy's lint and cases, its
+# flow through placement with the floorplan and scan check and the
+# equivalence of its placed netlist, the sign-off command's early checks on
+# its placed design, its bench, and the short comparison with release 1.1
+ci-lp: lp-src
+	signoff validate signoff/cqm_lp.toml
+	$(MAKE) --no-print-directory lp-lint lp-cases
+	$(LP_MAKE) place
+	$(LP_MAKE) check-floorplan CHECK_DEF=../flow/placed.def CHECK_NETLIST=../flow/synth/cqm.v
+	$(LP_MAKE) equiv
+	signoff run signoff/cqm_lp.toml --early $(LP_DIR)/flow/placed.def
+	$(MAKE) --no-print-directory lp-bench lp-compare-short
+
+ci: cases-check ci-function flow-ci ci-g135 ci-lp
 
 # Every level from a clean checkout to GDS and views, the sign-off command on
 # each, and the project's own checks. The three layouts are built side by
@@ -78,11 +92,13 @@ OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               peak-check-floorplan peak-check-lef peak-clock-report peak-scan-sim peak-xcheck \
               compare-revisions \
               g135-bench g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
-              r10-check peak-check-frozen g135-check-frozen
+              r10-check peak-check-frozen g135-check-frozen \
+              lp-lint lp-cases lp-read-rates lp-check-stages lp-check-lef lp-clock-report lp-scan-sim lp-xcheck \
+              lp-compare-revisions lp-compare lp-compare-fault
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-LEVELS := cqm cqm_peak cqm_135
+LEVELS := cqm cqm_peak cqm_135 cqm_lp
 
-.PHONY: base-layout peak-layout g135-layout release
+.PHONY: base-layout peak-layout g135-layout lp-layout release
 
 base-layout:
 	$(MAKE) -j1 synth eco-layout power-sources views eco-timing-routed
@@ -93,8 +109,11 @@ peak-layout:
 g135-layout:
 	$(MAKE) -j1 g135-final g135-views
 
+lp-layout:
+	$(MAKE) -j1 lp-final lp-views lp-power-sources
+
 layouts:
-	$(MAKE) -j3 base-layout peak-layout g135-layout
+	$(MAKE) -j4 base-layout peak-layout g135-layout lp-layout
 
 # $(call signoff_levels,OPTIONS,LOG PREFIX): the levels, SIGNOFF_PARALLEL at a
 # time, then each level's verdict. LEVEL in OPTIONS stands for the level's
