@@ -41,7 +41,8 @@ lp-bench: lp-src
 
 # Lint of the copy's RTL with every warning class on. The release-1.1 RTL
 # is linted the same way, and the copy may give no warning that it does not.
-LP_LINT = verilator --lint-only -Wall -Wno-fatal +define+FUNCTIONAL --top-module cqm $(BENCH_MODELS) $(BENCH_RTL)
+LP_LINT = verilator --lint-only -Wall -Wno-fatal +define+FUNCTIONAL --top-module cqm $(BENCH_MODELS) \
+  rtl/cqm_pkg.sv $$(ls rtl/*.sv | grep -v '^rtl/cqm_pkg.sv$$')
 LP_LINT_LINES = grep -E '^%(Warning|Error)' $(1) | grep -v -E 'RM_IHPSG13|sg13g2_slgcp' | sed -E 's/:[0-9]+:[0-9]+:/:/' | sort -u > $(2)
 
 lp-lint: lp-src
