@@ -311,7 +311,7 @@ The counts are over 88 passes, 16,896 bank rows: 12,422 survive step A, 8,175 re
 Budgets
 ^^^^^^^
 
-The target is at most 80.0 mW on the sign-off workload, 16% below release 1.1. The step-B reads save 16.3 mW in the banks by the model's rates. Clock-gating the unread capture flops and keeping the step-B comparators still should save 1 to 2 mW more, against about 740 new flops: the step-B copy of the held keys (392), the carried alive masks, read requests, prefix lengths, port enables, priorities and flows (288), and the delayed row, enables and flags of pass control. So the block should come to about 77 to 79 mW. Cell count, utilization (about 51%), site density (at most 65%), timing, port budgets, insertion delay and drop keep the base targets.
+The target is at most 80.0 mW on the sign-off workload, 16% below release 1.1. The step-B reads save 16.3 mW in the banks by the model's rates. Clock-gating the unread capture flops and keeping the step-B comparators still should save 1 to 2 mW more, against 648 new flops: the step-B copy of the held keys (392), the carried alive masks, read requests, prefix lengths, port enables, priorities and flows (180 more than the base revision's comparator results), the delayed row, enables and flags of pass control (51), the delayed primary flow of the merge (12) and the flags that gate the capture flops and time the read-back (13). The carried fields load only in rows where some key is alive, and each bank registers one result priority and flow for all held keys where the base revision registers one for each. So the block should come to about 77 to 79 mW. Cell count, utilization (about 51%), site density (at most 65%), timing, port budgets, insertion delay and drop keep the base targets.
 
 A table in which every rule survives step A and uses addresses and ports reads all twelve macros in every cycle, so its power is that of release 1.1 plus the overhead of the new flops. The integration notes give it from our own power run on such a table.
 

@@ -1,4 +1,55 @@
 Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 three cycles later in step B and only for rows that step A leaves alive, and the reference model's two-step read and read rates
+--- a/flow/post_cts.tcl
++++ b/flow/post_cts.tcl
+@@ -27,10 +27,38 @@
+   error "[$net getName] has no driver"
+ }
+ 
++# The net that clocks a leaf's clock gate, if a gate lies between the leaf
++# and the root; else the leaf itself
++proc ungated_net {leaf} {
++  set net $leaf
++  while {1} {
++    set driver ""
++    foreach iterm [$net getITerms] {
++      if {[$iterm isOutputSignal]} {
++        set driver [$iterm getInst]
++      }
++    }
++    if {$driver eq ""} {
++      return $leaf
++    }
++    set master [[$driver getMaster] getName]
++    if {[string match sg13g2_slgcp_* $master]} {
++      return [[$driver findITerm CLK] getNet]
++    }
++    set input [$driver findITerm A]
++    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
++      return $leaf
++    }
++    set net [$input getNet]
++  }
++}
++
+ # SRAM clock pins. Each goes onto the leaf net, among those that clock the
+ # macro's capture flops, whose buffer is nearest the clock pin and still has a
+ # load to spare under the fanout limit, so the macro sees the clock when its
+-# capture flops do.
++# capture flops do. Capture flops that load only after a read sit behind a
++# clock gate, and the macro must not be clocked through it, so it goes onto
++# the net that clocks the gate.
+ foreach entry $::sram_clock_pins {
+   lassign $entry name root
+   set inst [$block findInst $name]
+@@ -44,7 +72,7 @@
+     }
+     foreach load [[$iterm getNet] getITerms] {
+       if {[[$load getMTerm] getName] eq "D"} {
+-        dict set leaves [[clock_net [$load getInst]] getName] 1
++        dict set leaves [[ungated_net [clock_net [$load getInst]]] getName] 1
+       }
+     }
+   }
 --- a/model/cqm_model.py
 +++ b/model/cqm_model.py
 @@ -268,6 +268,96 @@
@@ -356,7 +407,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .rule_valid(rule_valid),
      .primary_flow(primary_flow),
      .stat_valid(stat_valid),
-@@ -172,11 +174,18 @@
+@@ -172,11 +174,19 @@
    logic                   bank_rd_en;
    logic [5:0]             bank_row;
    logic [2:0]             bank_wr_en;
@@ -365,6 +416,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +  logic [5:0]             bank_row_b;
 +  logic [2:0]             bank_wr_en_b;
 +  logic                   bank_wr_macro_b;
++  logic [2:0]             bank_rd_back_a;
 +  logic [2:0]             bank_rd_back;
    logic [63:0]            bank_wr_data;
    logic [2:0][255:0]      bank_word;
@@ -376,7 +428,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    logic                   cmp_first;
    logic                   cmp_last;
    logic [2:0][D-1:0]      match_hit;
-@@ -205,15 +214,21 @@
+@@ -205,15 +215,22 @@
      .rule_cmd_word(rule_cmd_word),
      .rule_cmd_done(rule_cmd_done),
      .rule_read_word(rule_read_word),
@@ -389,6 +441,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +    .bank_row_b(bank_row_b),
 +    .bank_wr_en_b(bank_wr_en_b),
 +    .bank_wr_macro_b(bank_wr_macro_b),
++    .bank_rd_back_a(bank_rd_back_a),
 +    .bank_rd_back(bank_rd_back),
      .bank_wr_data(bank_wr_data),
      .bank_word(bank_word),
@@ -398,7 +451,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .cmp_first(cmp_first),
      .cmp_last(cmp_last),
      .result_valid(result_valid),
-@@ -227,42 +242,71 @@
+@@ -227,42 +244,74 @@
  
    cqm_rule_bank u_bank0 (
      .clk(core_clk),
@@ -406,6 +459,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .test_mode(test_mode),
 +    .test_en(scan_en),
      .rd_en(bank_rd_en),
++    .rd_back_a(bank_rd_back_a[0]),
      .wr_en(bank_wr_en[0]),
      .wr_macro(bank_wr_macro),
      .row(bank_row),
@@ -425,6 +479,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .test_mode(test_mode),
 +    .test_en(scan_en),
      .rd_en(bank_rd_en),
++    .rd_back_a(bank_rd_back_a[1]),
      .wr_en(bank_wr_en[1]),
      .wr_macro(bank_wr_macro),
      .row(bank_row),
@@ -444,6 +499,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .test_mode(test_mode),
 +    .test_en(scan_en),
      .rd_en(bank_rd_en),
++    .rd_back_a(bank_rd_back_a[2]),
      .wr_en(bank_wr_en[2]),
      .wr_macro(bank_wr_macro),
      .row(bank_row),
@@ -472,7 +528,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .flow(match_flow)
 --- a/rtl/cqm_match.sv
 +++ b/rtl/cqm_match.sv
-@@ -1,29 +1,143 @@
+@@ -1,29 +1,167 @@
 -// Match array: every bank's captured rule word against every held key
 +// Match array in two steps. Step A tests macros 2 and 3 of every bank's row against every
 +// held key and registers the alive mask and the two step-B read requests, which drive the
@@ -549,20 +605,43 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +    assign read0[bank] = read0_stage[0];
 +    assign read1[bank] = read1_stage[0];
 +
-+    // carried fields of step A
-+    logic [1:0][11:0] lengths;
-+    logic [1:0][1:0]  port_enables;
-+    logic [2:0][7:0]  priority_stage;
-+    logic [2:0][3:0]  flow_stage;
++    // Carried fields of step A, loaded only for a row with some key alive, since a row with
++    // none gives no hit whatever they hold: stage 1 and 2 carry everything, stage 3 the
++    // priority and flow, and the operands of step B load with their macro's capture flops.
++    logic [3:0]  carry_enable;
++    logic [3:0]  carry_clk;
++    logic [25:0] carry1;
++    logic [25:0] carry2;
++    logic [11:0] carry3;
++    logic [11:0] result_fields;
 +
-+    always_ff @(posedge clk) begin
-+      lengths <= {lengths[0], rule.da_plen, rule.sa_plen};
-+      port_enables <= {port_enables[0], rule.dport_en, rule.sport_en};
-+      priority_stage <= {priority_stage[1:0], rule.rule_priority};
-+      flow_stage <= {flow_stage[1:0], rule.flow};
++    assign carry_enable = {|alive[2], |alive[1], |alive[0], |alive_now};
++
++    for (genvar stage = 0; stage < 4; stage++) begin : g_carry_gate
++      cqm_clock_gate u_gate (
++        .clk(clk),
++        .enable(carry_enable[stage]),
++        .test_en(test_en),
++        .gclk(carry_clk[stage])
++      );
 +    end
 +
-+    // operands of step B, loaded with their macro's capture flops
++    always_ff @(posedge carry_clk[0]) begin
++      carry1 <= {rule.rule_priority, rule.flow, rule.dport_en, rule.sport_en, rule.da_plen, rule.sa_plen};
++    end
++
++    always_ff @(posedge carry_clk[1]) begin
++      carry2 <= carry1;
++    end
++
++    always_ff @(posedge carry_clk[2]) begin
++      carry3 <= carry2[25:14];
++    end
++
++    always_ff @(posedge carry_clk[3]) begin
++      result_fields <= carry3;
++    end
++
 +    logic        lengths_clk;
 +    logic        port_enables_clk;
 +    logic [11:0] lengths_b;
@@ -583,11 +662,11 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +    );
 +
 +    always_ff @(posedge lengths_clk) begin
-+      lengths_b <= lengths[1];
++      lengths_b <= carry2[11:0];
 +    end
 +
 +    always_ff @(posedge port_enables_clk) begin
-+      port_enables_b <= port_enables[1];
++      port_enables_b <= carry2[13:12];
 +    end
 +
 +    cqm_rule_t rule_b;
@@ -625,12 +704,40 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +
 +      always_ff @(posedge clk) begin
 +        hit[bank][slot] <= alive[2][slot] & (~read0_stage[2] | address_ok) & (~read1_stage[2] | port_ok);
-+        rule_priority[bank][slot] <= priority_stage[2];
-+        flow[bank][slot] <= flow_stage[2];
 +      end
++
++      assign rule_priority[bank][slot] = result_fields[11:4];
++      assign flow[bank][slot] = result_fields[3:0];
      end
    end
  
+--- a/rtl/cqm_merge.sv
++++ b/rtl/cqm_merge.sv
+@@ -19,6 +19,12 @@
+   output logic [D-1:0][3:0]      result_flow
+ );
+ 
++  logic [2:0][3:0]   primary_flow_stage;
++
++  always_ff @(posedge clk) begin
++    primary_flow_stage <= {primary_flow_stage[1:0], primary_flow};
++  end
++
+   logic [D-1:0]      best_hit;
+   logic [D-1:0][7:0] best_priority;
+   logic [D-1:0][3:0] best_flow;
+@@ -85,8 +91,9 @@
+       best_flow[slot] <= winner_flow;
+     end
+ 
+-    // a miss goes to the primary flow, read in the result cycle
+-    assign result_flow[slot] = best_hit[slot] ? best_flow[slot] : primary_flow;
++    // a miss goes to the primary flow as it stood three cycles before the result, when the
++    // one-step read of release 1.1 took it
++    assign result_flow[slot] = best_hit[slot] ? best_flow[slot] : primary_flow_stage[2];
+   end
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
 --- a/rtl/cqm_pass_ctrl.sv
 +++ b/rtl/cqm_pass_ctrl.sv
 @@ -3,6 +3,8 @@
@@ -642,7 +749,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
  module cqm_pass_ctrl #(
    parameter int D = 4
  ) (
-@@ -24,19 +26,28 @@
+@@ -24,19 +26,29 @@
    input  logic [255:0]              rule_cmd_word,
    output logic                      rule_cmd_done,
    output logic [255:0]              rule_read_word,
@@ -661,6 +768,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +  output logic [5:0]                bank_row_b,
 +  output logic [2:0]                bank_wr_en_b,
 +  output logic                      bank_wr_macro_b,
++  output logic [2:0]                bank_rd_back_a,
 +  output logic [2:0]                bank_rd_back,
 +
    output logic [63:0]               bank_wr_data,
@@ -673,7 +781,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    output logic                      cmp_first,
    output logic                      cmp_last,
    input  logic                      result_valid,
-@@ -70,7 +81,7 @@
+@@ -70,7 +82,7 @@
    logic                  slot_active;
    logic [1:0]            slot_step;
    logic                  cmd_taken;
@@ -682,7 +790,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    logic [COUNT_BITS-1:0] next_count;
    logic [1:0]            records_used;
    logic                  record_done;
-@@ -95,7 +106,7 @@
+@@ -95,7 +107,7 @@
        slot_step <= 2'd0;
        slot_bank <= 2'd0;
        cmd_taken <= 1'b0;
@@ -691,7 +799,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
        rule_cmd_done <= 1'b0;
      end else begin
        pass_active <= start_pass | (pass_active & ~pass_last);
-@@ -111,19 +122,25 @@
+@@ -111,19 +123,25 @@
        end else if (rule_cmd_done) begin
          cmd_taken <= 1'b0;
        end
@@ -720,7 +828,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
        if (start_slot) begin
          bank_row <= cmd_row;
        end else if (start_pass) begin
-@@ -134,16 +151,45 @@
+@@ -134,16 +152,47 @@
        for (int bank = 0; bank < 3; bank++) begin
          if (start_slot) begin
            bank_wr_en[bank] <= (rule_cmd_op == RULE_OP_COMMIT) & (cmd_bank == 2'(bank));
@@ -759,6 +867,8 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +    end
 +  end
 +
++  assign bank_rd_back_a = read_slot;
++
    // the staging buffer holds the word until done, so the write bus needs no register of its own
 -  assign bank_wr_macro = slot_step;
 -  assign bank_wr_data = rule_cmd_word[64 * slot_step +: 64];
@@ -769,7 +879,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
  
    // valid bits, rule 3 x row + bank
    logic [63:0][2:0] valid_bits;
-@@ -162,7 +208,8 @@
+@@ -162,7 +211,8 @@
  
    assign rule_valid = valid_bits;
  
@@ -779,7 +889,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    always_comb begin
      case (slot_bank)
        2'd0: rule_read_word = bank_word[0];
-@@ -171,35 +218,36 @@
+@@ -171,35 +221,36 @@
      endcase
    end
  
@@ -829,7 +939,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      end
    end
  
-@@ -258,6 +306,27 @@
+@@ -258,6 +309,27 @@
      held_key <= next_key;
    end
  
@@ -942,7 +1052,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      end
 --- a/rtl/cqm_rule_bank.sv
 +++ b/rtl/cqm_rule_bank.sv
-@@ -1,25 +1,44 @@
+@@ -1,25 +1,45 @@
 -// Rule bank: four 64x64 macros forming a 256-bit rule word, with capture flops at the pins
 +// Rule bank: four 64x64 macros forming a 256-bit rule word, with capture flops at the pins.
 +// Macros 2 and 3 are read in step A on the pass row, macros 0 and 1 three cycles later in
@@ -957,6 +1067,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +
 +  // step A: macros 2 and 3
    input  logic         rd_en,
++  input  logic         rd_back_a,
    input  logic         wr_en,
 -  input  logic [1:0]   wr_macro,
 +  input  logic         wr_macro,
@@ -997,7 +1108,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
  
    logic [3:0][63:0] macro_rdata;
  
-@@ -28,7 +47,7 @@
+@@ -28,7 +48,7 @@
      .test_mode(test_mode),
      .en(macro_en[0]),
      .we(macro_we[0]),
@@ -1006,7 +1117,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .wdata(wr_data),
      .wmask({64{1'b1}}),
      .rdata(macro_rdata[0])
-@@ -39,7 +58,7 @@
+@@ -39,7 +59,7 @@
      .test_mode(test_mode),
      .en(macro_en[1]),
      .we(macro_we[1]),
@@ -1015,7 +1126,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .wdata(wr_data),
      .wmask({64{1'b1}}),
      .rdata(macro_rdata[1])
-@@ -67,9 +86,65 @@
+@@ -67,9 +87,82 @@
      .rdata(macro_rdata[3])
    );
  
@@ -1024,23 +1135,27 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 -    word <= macro_rdata;
 +  // which macros were read in the last cycle
 +  logic read_a_q;
++  logic read_back_q;
 +  logic read0_q;
 +  logic read1_q;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      read_a_q <= 1'b0;
++      read_back_q <= 1'b0;
 +      read0_q <= 1'b0;
 +      read1_q <= 1'b0;
 +    end else begin
 +      read_a_q <= rd_en;
++      read_back_q <= rd_back_a;
 +      read0_q <= read0 | rd_back;
 +      read1_q <= read1 | rd_back;
 +    end
-+  end
-+
+   end
+ 
 +  // capture flops; a read leaves about 2.7 ns of the cycle, so nothing may sit between the pins and these flops
 +  logic capture_a_clk;
++  logic capture_spare_clk;
 +  logic capture0_clk;
 +  logic capture1_clk;
 +
@@ -1049,6 +1164,14 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +    .enable(read_a_q),
 +    .test_en(test_en),
 +    .gclk(capture_a_clk)
++  );
++
++  // the reserved bits of macro 3 are tested by no step and only read back
++  cqm_clock_gate u_gate_spare (
++    .clk(clk),
++    .enable(read_back_q),
++    .test_en(test_en),
++    .gclk(capture_spare_clk)
 +  );
 +
 +  cqm_clock_gate u_gate0 (
@@ -1067,7 +1190,8 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +
 +  logic [63:0]  capture0;
 +  logic [63:0]  capture1;
-+  logic [127:0] capture_a;
++  logic [98:0]  capture_a;
++  logic [28:0]  capture_spare;
 +
 +  always_ff @(posedge capture0_clk) begin
 +    capture0 <= macro_rdata[0];
@@ -1075,13 +1199,17 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +
 +  always_ff @(posedge capture1_clk) begin
 +    capture1 <= macro_rdata[1];
-   end
- 
-+  always_ff @(posedge capture_a_clk) begin
-+    capture_a <= {macro_rdata[3], macro_rdata[2]};
 +  end
 +
-+  assign word = {capture_a, capture1, capture0};
++  always_ff @(posedge capture_a_clk) begin
++    capture_a <= {macro_rdata[3][34:0], macro_rdata[2]};
++  end
++
++  always_ff @(posedge capture_spare_clk) begin
++    capture_spare <= macro_rdata[3][63:35];
++  end
++
++  assign word = {capture_spare, capture_a, capture1, capture0};
 +
  endmodule
 --- a/rtl/cqm_rule_match.sv

@@ -364,7 +364,7 @@ Two-step rule read (``cqm_lp``)
 
 The level ``cqm_lp`` reads each row in two steps, so that the macros of a row are read only while some held key can still match it. Everything above holds for it, with the changes in this section. ``eco/low_power.patch`` makes them in a copy of the RTL and of the reference model.
 
-Step A reads macros 2 and 3 of every bank on the pass row, exactly as the base revision reads all four. Its comparators test the valid bit, ``proto``, ``tos``, ``etype``, ``vlan_mode`` with ``vid``, and ``pcp`` against every held key, and register an alive mask of D bits per bank at the match site. In the same cycle they register two read requests per bank: macro 0 is wanted when the rule is valid, some key is alive and ``sa_plen`` or ``da_plen`` is not zero, and macro 1 when the rule is valid, some key is alive and ``sport_en`` or ``dport_en`` is set. These flops drive the enables of macros 0 and 1 directly, over the same distance as ``bank_rd_en``. Step B reads those macros k = 3 cycles after step A, at the row address delayed by three cycles, tests the address prefixes and the port ranges, and ANDs the result with the carried alive mask. A test whose macro was not read passes, because the rule does not use it. Priority and flow come from macro 3 and are carried from step A, so the merge is unchanged. The rule word's layout does not change.
+Step A reads macros 2 and 3 of every bank on the pass row, exactly as the base revision reads all four. Its comparators test the valid bit, ``proto``, ``tos``, ``etype``, ``vlan_mode`` with ``vid``, and ``pcp`` against every held key, and register an alive mask of D bits per bank at the match site. In the same cycle they register two read requests per bank: macro 0 is wanted when the rule is valid, some key is alive and ``sa_plen`` or ``da_plen`` is not zero, and macro 1 when the rule is valid, some key is alive and ``sport_en`` or ``dport_en`` is set. These flops drive the enables of macros 0 and 1 directly, over the same distance as ``bank_rd_en``. Step B reads those macros k = 3 cycles after step A, at the row address delayed by three cycles, tests the address prefixes and the port ranges, and ANDs the result with the carried alive mask. A test whose macro was not read passes, because the rule does not use it. Priority and flow come from macro 3 and are carried from step A, so the merge is unchanged, except that it takes ``primary_flow`` three cycles before its result, in the cycle in which the base revision takes it. The rule word's layout does not change.
 
 k is 3 because the step-A result cannot reach a macro enable any sooner. The row is captured two cycles after it is presented, and the comparators register one cycle later. A flop next to the macros would make k = 4 (finding 31 of the design review).
 
@@ -436,10 +436,10 @@ The units exchange these signals in addition to, or in place of, those of the ba
      - 3, 1
      - pass control, banks
      - Write macro 0 or 1 of this bank, three cycles after the step-A writes
-   * - ``bank_rd_back``
-     - 3
+   * - ``bank_rd_back_a``, ``bank_rd_back``
+     - 3, 3
      - pass control, banks
-     - Read macros 0 and 1 of this bank for a read-back
+     - This bank's read-back, in step A's and in step B's timeline
    * - ``match_read0``, ``match_read1``
      - 3, 3
      - match array, banks
@@ -455,7 +455,7 @@ The units exchange these signals in addition to, or in place of, those of the ba
 
 The valid bit is sampled once, on the edge on which macros 2 and 3 read the row, and travels with the alive mask. Rows outside a pass, such as a read-back slot, are given to step A as invalid, so step B never reads for them.
 
-A macro that is not read keeps its output. The capture flops of each macro are clock-gated and load only in the cycle after their macro was read, and the prefix lengths and port enables reach the step-B comparators through flops gated in the same way. So in a row that step B does not read, neither the captured word nor the comparators' other operands change, and the comparators do not toggle. The step-B copy of the held set changes once per pass.
+A macro that is not read keeps its output. The capture flops of each macro are clock-gated and load only in the cycle after their macro was read, and the prefix lengths and port enables reach the step-B comparators through flops gated in the same way. So in a row that step B does not read, neither the captured word nor the comparators' other operands change, and the comparators do not toggle. The step-B copy of the held set changes once per pass. The fields carried from step A (priority, flow, prefix lengths and port enables) load only in rows where some key is alive, since a row with none gives no hit, and each bank registers its result priority and flow once for all held keys. The 29 reserved bits of macro 3 are tested by neither step, so their capture flops load only for a read-back.
 
 Rule commands keep their slot and its cost to the passes. The slot is taken in step A's timeline between two passes, and step B's timeline has the same slot three cycles later, between the same two passes' step B. Let c be the first cycle of the slot.
 
