@@ -1,4 +1,14 @@
 Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 three cycles later in step B and only for rows that step A leaves alive, and the reference model's two-step read and read rates
+--- a/designs/cqm.json
++++ b/designs/cqm.json
+@@ -7,6 +7,7 @@
+     "rtl/cqm_pass_ctrl.sv",
+     "rtl/cqm_rule_bank.sv",
+     "rtl/cqm_match.sv",
++    "rtl/cqm_rule_screen.sv",
+     "rtl/cqm_rule_match.sv",
+     "rtl/cqm_merge.sv",
+     "rtl/cqm_policer.sv",
 --- a/flow/post_cts.tcl
 +++ b/flow/post_cts.tcl
 @@ -27,10 +27,38 @@
