@@ -15,8 +15,8 @@ lp-src:
 
 LP_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(LP_PATCH)),-dirty)
 # The step-B copy of the held keys, the carried step-A fields and the delayed
-# row and enables add about 740 flops, and the scan netlist fills the base
-# outline to 53.7% where the base revision fills 50.7%.
+# row and enables add 648 flops, and the scan netlist fills the base
+# outline to 53.4% where the base revision fills 50.7%.
 LP_MAKE = $(MAKE) --no-print-directory -C $(LP_SRC) BUILD=.. FLOW_THREADS=$(LP_THREADS) BACKEND_THREADS=$(LP_THREADS) \
   UTILIZATION_TARGET=54 LAYOUT_SOURCE=flow COMMIT=$(LP_COMMIT)
 
@@ -114,4 +114,4 @@ lp-check-stages: lp-src $(LP_STAGE_DEFS)
 	  echo "== $$stage"; AFTER_TREE=1 $(LP_MAKE) check-floorplan CHECK_DEF=../flow/$$stage.def || exit 1; \
 	done
 
--include eco/lp_compare.mk
+include eco/lp_compare.mk
