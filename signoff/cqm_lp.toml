@@ -121,10 +121,17 @@ name = "ack_early"
 build = "patch -p1 -s -d build/lp/src < tests/faults/ack_early.patch"
 fails = "bench"
 
-# A commit that writes all four macros in step A's slot must fail the
-# comparison with the release-1.1 RTL.
+# Two broken copies of the two-step read must fail the comparison with the
+# release-1.1 RTL: a commit that writes all four macros in step A's slot, and
+# a merge that takes the primary flow in its own result cycle.
 [[fault]]
 name = "lp_commit_step_a"
-build = "rm -rf build/lp_fault && mkdir -p build/lp_fault && cp -r build/lp/src/rtl build/lp_fault/ && patch -p1 -s -d build/lp_fault < tests/faults/lp_commit_step_a.patch"
-command = "make --no-print-directory lp-compare-short LP_RTL_DIR=build/lp_fault/rtl"
+build = "patch -p1 -s -d build/lp/src < tests/faults/lp_commit_step_a.patch"
+command = "make --no-print-directory lp-compare-short"
+says = "COMPARE FAIL"
+
+[[fault]]
+name = "lp_primary_flow_undelayed"
+build = "patch -p1 -s -d build/lp/src < tests/faults/lp_primary_flow_undelayed.patch"
+command = "make --no-print-directory lp-compare-short"
 says = "COMPARE FAIL"
