@@ -40,6 +40,7 @@ help:
 	@echo "make ack-faults the acknowledge window against broken copies of the crossing (outside CI)"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    rebuild every level from a clean checkout and sign off"
+	@echo "make lp-compare cqm_lp against the release-1.1 RTL (outside CI)"
 	@echo "make release    the release bars on the layouts that make signoff built"
 
 # The bench at both core periods on the RTL and on copies whose register
@@ -81,20 +82,21 @@ ci-lp: lp-src
 ci: cases-check ci-function flow-ci ci-g135 ci-lp
 
 # Every level from a clean checkout to GDS and views, the sign-off command on
-# each, and the project's own checks. The three layouts are built side by
+# each, and the project's own checks. The four layouts are built side by
 # side. The sign-off runs go two at a time, seven threads each: two took
 # 26 GB together at their peak, and one alone 15 GB. The checksums of the
-# release-1.0 layout, the release-1.1 peak-rate layout and the release-1.2
-# layout of the grade are checked again after all layouts are built.
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run. A failing step does not stop the others, and the last
-# line names those that failed.
+# release-1.0 layout, the release-1.1 peak-rate layout, the release-1.2
+# layout of the grade and the release-1.3 layout of cqm_lp are checked again
+# after all layouts are built. SIGNOFF_OPTIONS=--record renews
+# runs/signoff.csv from the run. A failing step does not stop the others, and
+# the last line names those that failed.
 OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               peak-check-floorplan peak-check-lef peak-clock-report peak-scan-sim peak-xcheck \
               compare-revisions \
               g135-bench g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
               r10-check peak-check-frozen g135-check-frozen \
               lp-lint lp-cases lp-read-rates lp-check-stages lp-check-lef lp-clock-report lp-scan-sim lp-xcheck \
-              lp-compare-revisions lp-compare lp-compare-fault
+              lp-compare-revisions lp-compare lp-compare-fault lp-check-frozen
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 LEVELS := cqm cqm_peak cqm_135 cqm_lp
 

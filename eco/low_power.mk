@@ -81,7 +81,7 @@ lp-worst-power: lp-worst-cases
 	grep -q '^workload = "+test=workload +cases=$(LP_WORST_DIR)/cases"$$' $(LP_WORST_DIR)/cqm_lp_worst.toml
 	signoff run $(LP_WORST_DIR)/cqm_lp_worst.toml -j $(SIGNOFF_THREADS) --only power --out $(LP_WORST_DIR)/signoff > $(LP_WORST_DIR)/signoff.log 2>&1; \
 	  tail -3 $(LP_WORST_DIR)/signoff.log
-	$(PYTHON) scripts/power_groups.py $(LP_WORST_DIR)/signoff
+	$(PYTHON) scripts/power_groups.py cqm_lp=$(BUILD)/signoff/cqm_lp open_table=$(LP_WORST_DIR)/signoff
 
 # the layout picture of the documents
 lp-picture:
@@ -115,3 +115,10 @@ lp-check-stages: lp-src $(LP_STAGE_DEFS)
 	done
 
 include eco/lp_compare.mk
+
+# The layout of release 1.3 was handed off: a rebuild must give the same DEF,
+# whose checksum eco/low_power_1_3.sha256 holds (run 10).
+.PHONY: lp-check-frozen
+
+lp-check-frozen:
+	cd $(LP_DIR)/flow && sha256sum -c $(ROOT)/eco/low_power_1_3.sha256

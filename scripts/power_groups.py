@@ -55,10 +55,14 @@ def level_groups(folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("folders", nargs="+", type=Path, help="sign-off output folders, one per level")
+    parser.add_argument("folders", nargs="+", help="sign-off output folders, one per level, each as FOLDER or NAME=FOLDER")
     args = parser.parse_args()
 
-    columns = [(folder.name, level_groups(folder)) for folder in args.folders]
+    columns = []
+    for entry in args.folders:
+        name, _, folder = entry.rpartition("=")
+        folder = Path(folder)
+        columns.append((name or folder.name, level_groups(folder)))
     print(f"{'mW':<14}" + "".join(f"{name:>12}" for name, _ in columns))
     for group in GROUPS:
         print(f"{group:<14}" + "".join(f"{groups[group]:>12.2f}" for _, groups in columns))
