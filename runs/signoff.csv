@@ -39,6 +39,26 @@ cqm_135,setup_slack_ns,0.350126
 cqm_135,synth_cells,40888
 cqm_135,timed_endpoints,48206
 cqm_135,wire_length_um,5.22521e+06
+cqm_lp,bench_frame_cycles,16
+cqm_lp,bench_frame_cycles_commits,16.31
+cqm_lp,bench_pop_latency_cycles,5
+cqm_lp,bench_pop_spacing_cycles,2
+cqm_lp,bench_release_spacing_cycles,1
+cqm_lp,bench_stream_end_ns,350105
+cqm_lp,bench_stream_start_ns,305561
+cqm_lp,cell_area_um2,1.06617e+06
+cqm_lp,core_area_um2,3.57239e+06
+cqm_lp,die_area_um2,3.6317e+06
+cqm_lp,excepted_endpoints,9004
+cqm_lp,exceptions,10
+cqm_lp,hold_slack_ns,0.086066
+cqm_lp,max_delays_ns,8.7
+cqm_lp,period_ns,8.7
+cqm_lp,power_mw,78.1291
+cqm_lp,setup_slack_ns,1.07725
+cqm_lp,synth_cells,42335
+cqm_lp,timed_endpoints,51096
+cqm_lp,wire_length_um,5.13581e+06
 cqm_peak,bench_frame_cycles,16
 cqm_peak,bench_frame_cycles_commits,16.31
 cqm_peak,bench_pop_latency_cycles,5
