@@ -219,24 +219,24 @@ This review read the plan's section on the power recovery, as first written with
      - On the workload, 52 of the 192 rules test only ports or VLAN and PCP, and nearly every source prefix of /22 or shorter covers all of the workload's sources. In passes of four keys a screen on macros 0 and 2 passes 50% of the bank rows, so the banks would draw 40.5 mW and the block about 80 mW, against the 76 mW first planned.
      - serious
      - Step A reads macros 2 and 3, which hold every enable, the prefix lengths and the small fields. Step B reads macro 0 only for a rule with a prefix length and macro 1 only for one with a port test. By the model that reads 8.38 macros a cycle, 16.3 mW below release 1.1, and the target becomes 80.0 mW.
-     - Sign-off's power goal at ``cqm_lp``. ``make lp-read-rates`` (the model's rates) against the bench's count of reads on the workload run (``make lp-compare``).
+     - Sign-off's power goal at ``cqm_lp``: 78.1 mW in run 10. ``make lp-read-rates`` (the model's rates) against the bench's count of reads on the workload run (``make lp-compare``): 48.4% and 31.0% of bank rows by both (``runs/11_release_1_3.rst``).
    * - 30
      - With k = 3 and a slot that waits until step B has left pass P, a commit costs 7 cycles and a read-back 4. The commits run then exceeds its tolerance of 10 cycles per 320 frames after four commands, the worst commit takes 72 cycles against the bench's bound of 69, and results drift to 2k late.
      - serious
      - Each slot is split along the two steps: macros 2 and 3 between two passes' step A, and macros 0 and 1 exactly k cycles later between the same passes' step B. A commit costs 4 cycles and a read-back 1, as before, and k is at most 3.
-     - The locked ``commits`` run, with its figure and every acknowledge bound, on ``cqm_lp``. ``make lp-compare``, with commands to rows 0 and 63 under traffic, and ``make lp-compare-fault`` on a copy that writes all four macros in step A's slot.
+     - The locked ``commits`` run, with its figure (16.31 cycles a frame, as in release 1.1) and every acknowledge bound, on ``cqm_lp``. ``make lp-compare``, with commands to rows 0 and 63 under traffic, and ``make lp-compare-fault`` on a copy that writes all four macros in step A's slot, which sign-off also plants as a fault.
    * - 31
      - A flop next to the macros behind the result register at the match site adds a cycle, since the row reaches the capture flops two cycles after it is presented, so k becomes 4.
      - minor
      - The step-A result is registered at the match site and drives the enables of macros 0 and 1, as ``bank_rd_en`` does over about 0.9 mm.
-     - ``make lp-paths`` at placement, and sign-off's setup at ``cqm_lp``.
+     - ``make lp-paths`` at placement: +4.22 ns from the read requests to the enables of macros 0 and 1. Sign-off's setup at ``cqm_lp``: +1.077 ns in run 10.
    * - 32
      - Read literally, "the next set closes k cycles earlier" sends a key accepted in cycle S - 1 to the following pass, so its result comes 64 + k cycles later, not k.
      - minor
      - The next set still closes in cycle S, and step B keeps its own copy of the held set's address and port fields, taken three cycles after the held set.
-     - ``make lp-compare``: every classification result exactly three cycles later than in release 1.1.
+     - ``make lp-compare``: every classification result exactly three cycles later than in release 1.1, 415,064 results in 44 runs.
    * - 33
      - The bench's tail delays of 72 to 75 cycles put a decision from two cycles after a pop's decode to one before it. With k = 3 they fall two to five cycles after, so two queue-manager collisions (a frame linked behind another, and the free-cache refill) go unreached on ``cqm_lp``, and coverage and mutants of unchanged logic can lose them.
      - minor
      - The comparison run repeats those sweeps with the delays moved by k. A mutant in unchanged logic that only these sweeps killed is listed.
-     - ``make lp-compare``, and the mutant list of ``cqm_lp``.
+     - ``make lp-compare``, whose ``queues`` run with the pops moved by three cycles gives the pop, release and backlog outputs of release 1.1 exactly three cycles later. At ``cqm_lp`` sign-off's coverage misses the write-buffer hit of a pop (99.7% of lines, 99.3% of branches). No mutant of the default draw survives in that logic, and the one survivor, mutant 28, lies in step A's EtherType test (``runs/11_release_1_3.rst``).

@@ -1,6 +1,62 @@
 CQM release notes
 =================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the level ``cqm_lp``, the base revision at 115 MHz with a two-step rule read, so that the classifier draws less power on the sustained workload. Step A reads macros 2 and 3 of every bank, which hold every enable, the prefix lengths and the small fields, and tests them against the held keys. Step B reads macro 0 three cycles later only for a rule with a prefix length and macro 1 only for one with a port test, and only while some key is still alive. Function, register map, ``REG_ID``, throughput, outline, pins, pin order and supply pins are those of release 1.1. Every classification result leaves three core cycles later, and a rule read-back is acknowledged two core cycles later, within the register port's bound. The other three levels and their layouts are unchanged.
+
+The change is ``eco/low_power.patch`` on a copy of the release-1.1 RTL and model, laid out in full by the base flow in the base outline (``make lp-TARGET``). The bench and the generated cases are those of release 1.2.1 and pass unchanged on the copy. ``make lp-compare`` runs the copy beside the release-1.1 RTL under the bench's stimulus and random traffic and finds every result exactly three cycles later and every acknowledge the same.
+
+The figures below are from run 10 of ``runs/11_release_1_3.rst``: ``make signoff`` on a build folder that a clean clone of commit ``6328d22`` had filled with all four layouts, continued at commit ``771d910``, which changed only the fault entries of ``cqm_lp``. The four levels give **SIGNOFF PASS**. ``make release LEVELS=cqm_lp`` passes the release bars at ``cqm_lp``. The other three layouts are those of release 1.2.1, bit for bit, where ``make release`` passed, and were not run through the release bars again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core clock
+     - Setup
+     - Hold
+     - Power
+     - Drop
+     - ``REG_ID``
+   * - ``cqm``
+     - 8.70 ns
+     - +1.128 ns
+     - +0.079 ns
+     - 95.1 mW
+     - 0.16%
+     - 0x43514D11
+   * - ``cqm_peak``
+     - 8.70 ns
+     - +0.962 ns
+     - +0.085 ns
+     - 95.8 mW
+     - 0.20%
+     - 0x43514D12
+   * - ``cqm_135``
+     - 7.40 ns
+     - +0.350 ns
+     - +0.077 ns
+     - 112.5 mW
+     - 0.15%
+     - 0x43514D11
+   * - ``cqm_lp``
+     - 8.70 ns
+     - +1.077 ns
+     - +0.086 ns
+     - 78.1 mW
+     - 0.11%
+     - 0x43514D11
+
+
+Open items of the release:
+
+- The scan netlist of ``cqm_lp`` fills the base outline to 53.4%, where the specification asked for about 51%. The step-B copy of the held keys alone is 392 flops, and the floorplan check holds the level to 54%.
+- Mutant 28 of the default draw survives at ``cqm_lp``, in logic that release 1.1 already had, and the bench cannot gain a test in this release. The check passes with 29 of 30.
+- After a stall of 50 cycles or more behind the policer, results of ``cqm_lp`` can come up to six cycles later than in release 1.1, not three (interface specification, Classification).
+- A table whose every rule survives step A and uses addresses and ports draws 97.6 mW, 2.5 mW more than release 1.1 on the workload (our own run, not a sign-off figure).
+
 Release 1.2.1
 -------------
 
