@@ -311,7 +311,7 @@ The counts are over 88 passes, 16,896 bank rows: 12,422 survive step A, 8,175 re
 Budgets
 ^^^^^^^
 
-The target is at most 80.0 mW on the sign-off workload, 16% below release 1.1. The step-B reads save 16.3 mW in the banks by the model's rates. Clock-gating the unread capture flops and keeping the step-B comparators still should save 1 to 2 mW more, against 648 new flops: the step-B copy of the held keys (392), the carried alive masks, read requests, prefix lengths, port enables, priorities and flows (180 more than the base revision's comparator results), the delayed row, enables and flags of pass control (51), the delayed primary flow of the merge (12) and the flags that gate the capture flops and time the read-back (13). The carried fields load only in rows where some key is alive, and each bank registers one result priority and flow for all held keys where the base revision registers one for each. So the block should come to about 77 to 79 mW. Cell count, utilization (about 51%), site density (at most 65%), timing, port budgets, insertion delay and drop keep the base targets.
+The target is at most 80.0 mW on the sign-off workload, 16% below release 1.1. The step-B reads save 16.3 mW in the banks by the model's rates. Clock-gating the unread capture flops and keeping the step-B comparators still should save 1 to 2 mW more, against 648 new flops: the step-B copy of the held keys (392), the carried alive masks, read requests, prefix lengths, port enables, priorities and flows (180 more than the base revision's comparator results), the delayed row, enables and flags of pass control (51), the delayed primary flow of the merge (12) and the flags that gate the capture flops and time the read-back (13). The carried fields load only in rows where some key is alive, and each bank registers one result priority and flow for all held keys where the base revision registers one for each. So the block should come to about 77 to 79 mW. Cell count, utilization (about 51%), site density (at most 65%), timing, port budgets, insertion delay and drop keep the base targets. The new flops bring the scan netlist to 53.4% of the base outline, so ``cqm_lp`` misses the utilization of the base by 2.4 points, and its floorplan check holds it to 54%.
 
 A table in which every rule survives step A and uses addresses and ports reads all twelve macros in every cycle, so its power is that of release 1.1 plus the overhead of the new flops. The integration notes give it from our own power run on such a table.
 
@@ -322,7 +322,7 @@ Implementation
 
 ``make lp-TARGET`` applies ``eco/low_power.patch`` to a copy of the tree, RTL and model, and runs the flow's target there, with its output in ``build/lp``. The bench and the cases are not patched. The copy is a full run of the base flow with its floorplan, pins, pin order, supply pins, macro placement and grid, and its sign-off holds pins, pin order and outline to the base layout in a ``[frozen]`` table. The released layouts of the other levels keep their checksums.
 
-The new paths are the step-A comparators into the alive masks and read requests, the read requests' trip of about 0.9 mm to the enables of macros 0 and 1, the delayed row address to the same macros, the step-B comparators from the capture flops to the results, and the write bus, which now serves step B too. Each is a path of the kind that the base revision already closes: the requests take the place of ``bank_rd_en``, and the step-B comparators do less work than the base revision's full comparators. The first run stops at placement with these paths listed at the slow corner.
+The new paths are the step-A comparators into the alive masks and read requests, the read requests' trip of about 0.9 mm to the enables of macros 0 and 1, the delayed row address to the same macros, the step-B comparators from the capture flops to the results, and the write bus, which now serves step B too. Each is a path of the kind that the base revision already closes: the requests take the place of ``bank_rd_en``, and the step-B comparators do less work than the base revision's full comparators. The first run stops at placement with these paths listed at the slow corner. The patch also changes one step of the copy's flow: the hook after the clock tree hangs each SRAM clock pin on the leaf net of its capture flops, and in ``cqm_lp`` those flops sit behind a clock gate, so the macro goes onto the net that clocks the gate instead.
 
 Verification
 ^^^^^^^^^^^^
