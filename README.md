@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the generated test cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks (the bench at 8.70 ns among them), and takes the layout flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL and the sign-off command's early checks. The 135 MHz grade gets the same layout steps in its patched copy, after a check of its sign-off configuration, and its bench runs at 7.40 ns (`make g135-bench`). `cqm_lp` gets them in its own copy too, after the lint of that copy against release 1.1 and a check that its model gives the committed cases, followed by the bench on its RTL and the short comparison with release 1.1 (`make lp-compare-short`). In a clean clone of commit `6328d22` with an empty HOME, `.ci/run` passed in 17 minutes 6 seconds with a whole `make signoff` and a sign-off run beside it (8 minutes 50 seconds for the three levels of `ef32161` on an otherwise idle machine).
+It checks the generated test cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks (the bench at 8.70 ns among them), and takes the layout flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL and the sign-off command's early checks. The 135 MHz grade gets the same layout steps in its patched copy, after a check of its sign-off configuration, and its bench runs at 7.40 ns (`make g135-bench`). `cqm_lp` gets them in its own copy too, after the lint of that copy against release 1.1 and a check that its model gives the committed cases, followed by the bench on its RTL and the short comparison with release 1.1 (`make lp-compare-short`). In a clean clone of commit `f25b3be` with an empty HOME, `.ci/run` passed in 14 minutes 22 seconds on an otherwise idle machine (17 minutes 6 seconds at `6328d22`, with a whole `make signoff` and a sign-off run beside it).
 
 Other targets:
 
