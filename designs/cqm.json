@@ -56,6 +56,9 @@
     "inc": [
       "tb"
     ],
+    "defines": [
+      "CQM_CLASSIFY_CYCLES=71"
+    ],
     "data": [
       "tests/cases"
     ],

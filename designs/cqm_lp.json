@@ -57,6 +57,9 @@
     "inc": [
       "tb"
     ],
+    "defines": [
+      "CQM_CLASSIFY_CYCLES=74"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -56,6 +56,9 @@
     "inc": [
       "build/peak/src/tb"
     ],
+    "defines": [
+      "CQM_CLASSIFY_CYCLES=71"
+    ],
     "data": [
       "build/peak/src/tests/cases"
     ],

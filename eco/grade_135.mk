@@ -60,7 +60,8 @@ G135_PERIOD_NS := 7.40
 .PHONY: g135-bench
 
 g135-bench:
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(G135_BENCH_DIR) BENCH_PERIOD_NS=$(G135_PERIOD_NS)
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(G135_BENCH_DIR) BENCH_PERIOD_NS=$(G135_PERIOD_NS) \
+	  BENCH_DESIGN=designs/cqm_135.json
 
 # The grade's layout of release 1.2 was handed off: a rebuild must give the
 # same DEF, whose checksum eco/grade_135_1_2.sha256 holds (run 8).

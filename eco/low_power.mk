@@ -35,9 +35,9 @@ $(LP_FLOW_TARGETS): lp-%: lp-src
 lp-compare-revisions:
 	$(MAKE) --no-print-directory compare-revisions COMPARE_PEAK=$(LP_DIR)/flow/final.def
 
-# the locked bench on the copy's RTL
+# the bench on the copy's RTL, at the level's classification latency
 lp-bench: lp-src
-	$(LP_MAKE) bench BENCH_DIR=../bench
+	$(LP_MAKE) bench BENCH_DIR=../bench BENCH_DESIGN=$(CURDIR)/designs/cqm_lp.json
 
 # Lint of the copy's RTL with every warning class on. The release-1.1 RTL
 # is linted the same way, and the copy may give no warning that it does not.

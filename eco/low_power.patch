@@ -9,6 +9,15 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      "rtl/cqm_rule_match.sv",
      "rtl/cqm_merge.sv",
      "rtl/cqm_policer.sv",
+@@ -57,7 +58,7 @@
+       "tb"
+     ],
+     "defines": [
+-      "CQM_CLASSIFY_CYCLES=71"
++      "CQM_CLASSIFY_CYCLES=74"
+     ],
+     "data": [
+       "tests/cases"
 --- a/flow/post_cts.tcl
 +++ b/flow/post_cts.tcl
 @@ -27,10 +27,38 @@

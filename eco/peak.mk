@@ -44,7 +44,7 @@ PEAK_MAKE = $(MAKE) --no-print-directory -C $(PEAK_SRC) BUILD=.. FLOW_THREADS=$(
 .PHONY: peak-bench
 
 peak-bench: peak-src
-	$(PEAK_MAKE) bench BENCH_DIR=../bench
+	$(PEAK_MAKE) bench BENCH_DIR=../bench BENCH_DESIGN=$(CURDIR)/designs/cqm_peak.json
 
 # the flow targets of the copy, each as peak-TARGET
 PEAK_FLOW := synth floorplan global-place place place-timing trial-route check-floorplan equiv \

@@ -126,6 +126,12 @@ WRITE_BUFFER_SETTLE = 200
 # sweep met the pops
 WRITE_BUFFER_WAITS = 3
 
+# A lone frame at light load leaves classification 71 cycles after its last beat in the base
+# revision. The timed pops and waits below are written for that latency and carry it in their
+# script words, so that the bench moves them by the difference when it is built for a level that
+# classifies later.
+CLASSIFY_CYCLES = 71
+
 # cycles from a lone frame's last beat to the push of the first of two pops that meet its decision
 TIMED_POP_DELAY = 71
 
@@ -2006,7 +2012,7 @@ def full_write_buffer(case, delays, macro):
         flow_frame(case, links_w)
         flow_frame(case, last)
         case.send()
-        case.op(OP_WAIT, 0, delay)
+        case.op(OP_WAIT, CLASSIFY_CYCLES << 16, delay)
         case.pop_schedule([(popped, 0, 0, 0), (other, 0, 0, 0)] * pops)
         case.op(OP_WAIT_POPS)
         case.settle(WRITE_BUFFER_SETTLE)
@@ -2054,7 +2060,7 @@ def pops_meet_decision(case, flow, delays, sink=None):
         case.settle(200)
         flow_frame(case, flow)
         case.send()
-        case.op(OP_TIMED_POPS, flow, len(case.frames) - 1, delay)
+        case.op(OP_TIMED_POPS, flow | (CLASSIFY_CYCLES << 16), len(case.frames) - 1, delay)
         case.settle(200)
         case.model.pop(flow)
         case.model.pop(flow)
@@ -2214,7 +2220,7 @@ def run_queues(folder):
         data = received(ip_frame(ip_address(192, 168, 1, 10), flow_address(10)), 64, rng)
         case.frame(data, fate=either, flows=(1 << 10, 1 << 10, 10))
         case.send()
-        case.op(OP_TIMED_POPS, 10 | (1 << 8), len(case.frames) - 1, delay)
+        case.op(OP_TIMED_POPS, 10 | (1 << 8) | (CLASSIFY_CYCLES << 16), len(case.frames) - 1, delay)
         case.settle(200)
         case.pop_schedule([(10, 0, 0, 0)])
         case.op(OP_WAIT_POPS)

@@ -29,7 +29,8 @@ def build(root, work, patch, pdk_root):
         with open(root / patch) as text:
             subprocess.run(["patch", "-p1", "-s"], cwd=work, stdin=text, check=True)
     subprocess.run(["make", "--no-print-directory", "-f", "tb/bench.mk", "bench-build",
-                    f"PDK_ROOT={pdk_root}", f"BENCH_DIR={work}/bench"], cwd=work, check=True,
+                    f"PDK_ROOT={pdk_root}", f"BENCH_DIR={work}/bench", f"BENCH_DESIGN={root}/designs/cqm.json"],
+                   cwd=work, check=True,
                    stdout=subprocess.DEVNULL)
     return work / "bench" / "cqm_tb_sim"
 

@@ -20,7 +20,17 @@ REPORTED = 5
 ERROR_LIMIT = 200
 
 
-def file_list(rtl_dir):
+def defines_file(design, out):
+    """The bench's defines of the design file, as a source that goes first."""
+    path = os.path.join(os.path.abspath(out), "defines.sv")
+    with open(path, "w") as handle:
+        for entry in design["bench"]["defines"]:
+            name, _, value = entry.partition("=")
+            handle.write("`define %s %s\n" % (name, value))
+    return path
+
+
+def file_list(rtl_dir, out):
     """The design's sources in its own order, with the models the testbench needs."""
     with open(os.path.join(ROOT, "designs", "cqm.json")) as handle:
         design = json.load(handle)
@@ -36,7 +46,7 @@ def file_list(rtl_dir):
         else:
             sources.append(os.path.join(ROOT, path))
     bench = [os.path.join(ROOT, "tb", "cqm_tb.sv"), os.path.join(ROOT, "tb", "cqm_xcheck.sv")]
-    files = models + sources + bench
+    files = [defines_file(design, out)] + models + sources + bench
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         sys.exit("xcheck: missing sources: " + ", ".join(missing))
@@ -86,7 +96,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     list_path = os.path.join(args.out, "files.f")
     with open(list_path, "w") as handle:
-        handle.write("\n".join(file_list(args.rtl)) + "\n")
+        handle.write("\n".join(file_list(args.rtl, args.out)) + "\n")
 
     passed = 0
     failed = 0

@@ -99,6 +99,13 @@ max = 2
 figure = "bench_release_spacing_cycles"
 max = 1
 
+# A lone frame is queued 77 cycles after its last beat: 71 of classification
+# and 6 in the policer and queue manager.
+[[goal]]
+figure = "bench_lone_frame_cycles"
+min = 77
+max = 77
+
 # The register crossing one control edge longer, and one shorter, must fail
 # the bench's acknowledge checks at this level's core period.
 [[fault]]

@@ -103,6 +103,13 @@ max = 2
 figure = "bench_release_spacing_cycles"
 max = 1
 
+# A lone frame is queued 3 cycles later than in the base revision, where the
+# queues run sees it 77 cycles after its last beat.
+[[goal]]
+figure = "bench_lone_frame_cycles"
+min = 80
+max = 80
+
 # The faults of the base level, planted in this level's copy of the RTL: the
 # release channel of release 1.0, and the register crossing one control edge
 # longer and one shorter, must each fail the bench.

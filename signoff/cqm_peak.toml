@@ -97,3 +97,10 @@ max = 2
 [[goal]]
 figure = "bench_release_spacing_cycles"
 max = 1
+
+# A lone frame is queued 77 cycles after its last beat: 71 of classification
+# and 6 in the policer and queue manager.
+[[goal]]
+figure = "bench_lone_frame_cycles"
+min = 77
+max = 77

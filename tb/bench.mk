@@ -3,6 +3,10 @@
 BENCH_RUNS := workload parser match policer queues limits release registers commits ctl_reset core_reset mixed
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 8.70
+
+# the level's bench defines (its classification latency) from its design file
+BENCH_DESIGN ?= designs/cqm.json
+BENCH_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("+define+" + d for d in json.load(open(sys.argv[1]))["bench"]["defines"]))' $(BENCH_DESIGN))
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 BENCH_MODELS := \
@@ -17,9 +21,10 @@ BENCH_TB := tb/cqm_tb.sv $(wildcard tb/*.svh)
 
 bench-build: $(BENCH_DIR)/cqm_tb_sim
 
-$(BENCH_DIR)/cqm_tb_sim: $(BENCH_RTL) $(BENCH_TB) tb/sg13g2_slgcp_1.v
+$(BENCH_DIR)/cqm_tb_sim: $(BENCH_RTL) $(BENCH_TB) tb/sg13g2_slgcp_1.v $(BENCH_DESIGN)
+	@test -n "$(BENCH_DEFINES)" || { echo "no bench defines in $(BENCH_DESIGN)"; exit 1; }
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  +define+FUNCTIONAL --top-module cqm_tb -Itb --Mdir $(BENCH_DIR) -o cqm_tb_sim \
+	  +define+FUNCTIONAL $(BENCH_DEFINES) --top-module cqm_tb -Itb --Mdir $(BENCH_DIR) -o cqm_tb_sim \
 	  $(BENCH_MODELS) $(BENCH_RTL) tb/cqm_tb.sv > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
 
 # every run must end with BENCH PASS; the simulator's own closing lines start with "- "

@@ -8,6 +8,11 @@ module cqm_tb;
   // clocks and resets
   real core_period = 8.70;
   real ctl_period = 20.0;
+
+  // Cycles from a lone frame's last beat to its classification result, which the level's design
+  // file gives as it gives the clock periods. Timed pops and waits of the cases are moved by the
+  // difference to the latency they were written for.
+  localparam int CLASSIFY_CYCLES = `CQM_CLASSIFY_CYCLES;
   string test_name = "workload";
 
   logic core_clk = 1'b0;
@@ -77,6 +82,7 @@ module cqm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("error_limit=%d", error_limit));
+    $display("%s: classification latency %0d cycles", test_name, CLASSIFY_CYCLES);
     fork
       forever begin
         #(core_period / 2.0);
@@ -102,6 +108,14 @@ module cqm_tb;
     noise_state = noise_state ^ (noise_state >> 7);
     noise_state = noise_state ^ (noise_state << 17);
     return noise_state;
+  endfunction
+
+  // a delay written for a classification latency of written_for cycles, 0 for an untimed one
+  function automatic int timed(input logic [31:0] delay, input logic [7:0] written_for);
+    if (written_for == 8'd0) begin
+      return int'(delay);
+    end
+    return int'(delay) + CLASSIFY_CYCLES - int'(written_for);
   endfunction
 
   task automatic fail(input string message);
@@ -238,7 +252,7 @@ module cqm_tb;
           settle(p2);
         end
         OP_WAIT: begin
-          repeat (p2) begin
+          repeat (timed(p2, p1[23:16])) begin
             @(posedge core_clk);
           end
         end
@@ -262,7 +276,7 @@ module cqm_tb;
           pop_rate(p2, p3);
         end
         OP_TIMED_POPS: begin
-          timed_pops(p1[3:0], p1[8], p2, p3);
+          timed_pops(p1[3:0], p1[8], p2, timed(p3, p1[23:16]));
         end
         OP_WAIT_POPS: begin
           wait_pops();

@@ -369,6 +369,33 @@ task automatic timed_pops(input logic [3:0] flow, input bit count_second, input 
   r.gap = 8'd1;
   r.flags[POP_COUNT] = count_second;
   pop_pending.push_back(r);
+  fork
+    watch_lone_frame(k);
+  join_none
+endtask
+
+// A lone frame's backlog rises a fixed time after its last beat: the classification latency that
+// the bench was built for, and the policer's and queue manager's cycles, the same at every level.
+int lone_frames = 0;
+longint unsigned lone_cycles = 0;
+
+task automatic watch_lone_frame(input int k);
+  longint unsigned lateness;
+  repeat (CLASSIFY_CYCLES + 40) begin
+    @(posedge core_clk);
+    if (queued_cycle[k] != 0 || frame_state[k] == FRAME_RELEASED || frame_state[k] == FRAME_POPPED) begin
+      break;
+    end
+  end
+  if (queued_cycle[k] == 0) begin
+    return;
+  end
+  lateness = queued_cycle[k] - last_beat_cycle[k];
+  if (lone_frames > 0 && lateness != lone_cycles) begin
+    fail($sformatf("lone frame %0d queued %0d cycles after its last beat, earlier lone frames after %0d", k, lateness, lone_cycles));
+  end
+  lone_cycles = lateness;
+  lone_frames++;
 endtask
 
 task automatic check_counted(input int expected);
@@ -406,6 +433,10 @@ task automatic pop_figures();
   $display("%s: %0d pressed pops answered at least %0d cycles after the flow's previous response, accepted %0d or more cycles apart",
            test_name, pressed_pops, pressed_spacing, pressed_accept_spacing);
   $display("FIGURE pop_latency_cycles %0d", quiet_latency_high);
+  if (lone_frames > 0) begin
+    $display("%s: %0d lone frames queued %0d cycles after their last beat", test_name, lone_frames, lone_cycles);
+    $display("FIGURE lone_frame_cycles %0d", lone_cycles);
+  end
   $display("FIGURE pop_spacing_cycles %0d", pressed_spacing);
   if (quiet_latency_high > POP_LATENCY_LIMIT) begin
     fail($sformatf("pop latency %0d cycles without contention, the specification allows %0d", quiet_latency_high, POP_LATENCY_LIMIT));
