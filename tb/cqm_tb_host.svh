@@ -375,7 +375,9 @@ task automatic timed_pops(input logic [3:0] flow, input bit count_second, input 
 endtask
 
 // A lone frame's backlog rises a fixed time after its last beat: the classification latency that
-// the bench was built for, and the policer's and queue manager's cycles, the same at every level.
+// the bench was built for, and 6 cycles of the policer and queue manager, the same at every level.
+// A bench built for another latency than the design's fails here.
+localparam int QUEUE_CYCLES = 6;
 int lone_frames = 0;
 longint unsigned lone_cycles = 0;
 
@@ -391,6 +393,10 @@ task automatic watch_lone_frame(input int k);
     return;
   end
   lateness = queued_cycle[k] - last_beat_cycle[k];
+  if (lateness != longint'(CLASSIFY_CYCLES + QUEUE_CYCLES)) begin
+    fail($sformatf("lone frame %0d queued %0d cycles after its last beat, expected %0d: %0d of classification and %0d in the queue manager",
+                   k, lateness, CLASSIFY_CYCLES + QUEUE_CYCLES, CLASSIFY_CYCLES, QUEUE_CYCLES));
+  end
   if (lone_frames > 0 && lateness != lone_cycles) begin
     fail($sformatf("lone frame %0d queued %0d cycles after its last beat, earlier lone frames after %0d", k, lateness, lone_cycles));
   end
