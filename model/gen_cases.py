@@ -381,8 +381,14 @@ class Case:
         self.op(OP_POP, flow | (timing << 8) | (flags << 16), handle, (int(empty) << 31) | length)
         return empty, handle, length
 
-    def pop_schedule(self, entries):
-        """Pops in the background; the model no longer knows the queues until a drain."""
+    def pop_schedule(self, entries, with_decisions=False):
+        """Pops in the background; the model no longer knows the queues until a drain.
+
+        Pops with_decisions meet the decisions of frames still being sent, so they start as much
+        later as the level classifies later, and meet them at the same points.
+        """
+        if with_decisions:
+            self.op(OP_WAIT, CLASSIFY_CYCLES << 16, 0)
         for flow, gap, flags, latency in entries:
             self.pops.append(flow | (gap << 8) | (flags << 16) | (latency << 24))
         self.op(OP_POPS, 0, len(self.pops))
@@ -2192,7 +2198,7 @@ def run_queues(folder):
     for _ in range(60):
         flow_frame(case, rng.choice([3, 5]), gap=rng.randrange(0, 12))
     case.send()
-    case.pop_schedule([(3 if n % 2 else 5, 0, 0, 0) for n in range(240)])
+    case.pop_schedule([(3 if n % 2 else 5, 0, 0, 0) for n in range(240)], with_decisions=True)
     case.op(OP_WAIT_POPS)
     case.op(OP_POP_RATE, 0, 500, 1000)
     case.settle()
@@ -2258,7 +2264,7 @@ def run_queues(folder):
     for _ in range(60):
         flow_frame(case, 3, gap=rng.randrange(4, 40))
     case.send()
-    case.pop_schedule([((5, 3, 6, 3)[n % 4], int(n % 7 == 6), 0, 0) for n in range(2000)])
+    case.pop_schedule([((5, 3, 6, 3)[n % 4], int(n % 7 == 6), 0, 0) for n in range(2000)], with_decisions=True)
     case.settle()
     case.note()
 
@@ -2271,7 +2277,7 @@ def run_queues(folder):
         flow_frame(case, (4, 4, 9, 4, 4, 4, 9, 7)[n % 8])
     case.op(OP_REL_READY, 0, 4)
     case.send()
-    case.pop_schedule([((4, 7)[n % 2], 0, 0, 0) for n in range(4000)])
+    case.pop_schedule([((4, 7)[n % 2], 0, 0, 0) for n in range(4000)], with_decisions=True)
     case.op(OP_WAIT_POPS)
     case.op(OP_REL_READY, 0, 1)
     case.settle()
