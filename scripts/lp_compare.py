@@ -6,6 +6,7 @@ import bisect
 import collections
 import concurrent.futures
 import hashlib
+import json
 import os
 import pathlib
 import random
@@ -922,12 +923,13 @@ class Runner:
             raise SystemExit(f"LP COMPARE FAIL: no RTL in {folder}")
         return [str(package)] + [str(f) for f in files if f != package]
 
-    def build(self, name, top, sources, include=None):
+    def build(self, name, top, sources, include=None, defines=()):
         """One simulator, rebuilt only when a source or the command changed."""
         folder = self.work / "sim" / name
         command = ["verilator", "--binary", "--timing", "-j", str(self.threads), "--timescale", "1ns/1ps",
-                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "+define+FUNCTIONAL",
-                   "--top-module", top, "--Mdir", str(folder), "-o", "sim"]
+                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "+define+FUNCTIONAL"]
+        command += [f"+define+{define}" for define in defines]
+        command += ["--top-module", top, "--Mdir", str(folder), "-o", "sim"]
         if include:
             command.append(f"-I{include}")
         command += self.models + sources
@@ -992,8 +994,10 @@ def main():
     probe = str(runner.root / "scripts/lp_compare_probe.sv")
     harness = str(runner.root / "scripts/lp_compare_tb.sv")
     reference_rtl = runner.rtl(runner.root / "rtl")
+    # the bench as the base revision's design file builds it
+    base_design = json.loads((runner.root / "designs/cqm.json").read_text())
     record_sim = runner.build("record", "cqm_tb", reference_rtl + [probe, str(runner.root / "tb/cqm_tb.sv")],
-                              include=str(runner.root / "tb"))
+                              include=str(runner.root / "tb"), defines=base_design["bench"]["defines"])
     reference_sim = runner.build("reference", "lp_compare_tb", reference_rtl + [probe, harness])
     candidate_sim = runner.build("candidate", "lp_compare_tb", runner.rtl(args.lp_rtl) + [probe, harness])
 
