@@ -850,7 +850,7 @@ class MatchTable:
 
 def run_match(folder):
     """Prefix lengths, range ends, ToS masks, EtherType and VLAN modes, ties and misses."""
-    case = Case("match", 303, 73000)
+    case = Case("match", 303, 79000)
     rng = case.rng
     table = MatchTable(case, (120, 121, 122, 124, 125, 3, 65, 100, 6, 68, 101, 9, 189, 12, 190, 15, 191))
 
@@ -998,6 +998,23 @@ def run_match(folder):
             sweep.append(udp(vid, **dict(bottom, **change)))
     assert len(sweep) % 2 == 1
 
+    # LLC against Ethernet II in every comparator. An LLC key carries its DSAP as the EtherType, so
+    # in each bank an EtherType rule on the DSAP byte and a DSAP rule on the low byte of an Ethernet
+    # II type are kept from matching by is_llc alone. Priorities fall from the first rule to the
+    # third, so that each of them changes the flow when it matches wrongly.
+    llc_values = ((0x00, 0x9A00, 0x6000, (1, 2, 3)), (0xAA, 0x06AA, 0xFFAA, (4, 5, 6)),
+                  (0xFF, 0xFFFF, 0x0BFF, (7, 8, 10)))
+    llc_vids = []
+    for bank, (dsap, ethertype, dsap_rule, flows) in enumerate(llc_values):
+        vid = table.pin_vid()
+        llc_vids.append(vid)
+        for mode, etype, priority, flow in ((cm.ETYPE_ETHERTYPE, dsap, 120, flows[0]),
+                                            (cm.ETYPE_DSAP, dsap_rule, 110, flows[1]),
+                                            (cm.ETYPE_ETHERTYPE, ethertype, 100, flows[2])):
+            index = next(index for index in table.free[:-1] if index % 3 == bank)
+            table.place(Rule(vlan_mode=cm.VLAN_VID, vid=vid, etype_mode=mode, etype=etype, rule_priority=priority,
+                             flow=flow), index)
+
     # an invalidated catch-all must not match
     stale = Rule(rule_priority=255, flow=15)
 
@@ -1052,6 +1069,26 @@ def run_match(folder):
         for data in flips:
             outcome = case.frame(data)
             assert outcome.flow == 9
+    case.send()
+    case.settle()
+    case.drain()
+    case.read_counters()
+    case.note()
+
+    # The LLC and Ethernet II frames of each bank, and an Ethernet II frame whose type equals the
+    # DSAP rule's whole field, which must miss. The nine frames are sent four times behind a lead
+    # frame, as the blocks above, so that each of them meets every held slot.
+    pairs = []
+    for vid, (dsap, ethertype, dsap_rule, flows) in zip(llc_vids, llc_values):
+        pairs.append((received(llc_frame(dsap, vlan=(0, vid)), 64, rng), flows[1]))
+        pairs.append((received(ethernet(ethertype, bytes(40), vlan=(0, vid)), 64, rng), flows[2]))
+        pairs.append((received(ethernet(dsap_rule, bytes(40), vlan=(0, vid)), 64, rng), 9))
+    assert len(pairs) % 2 == 1
+    case.frame(misses[0])
+    for _ in range(4):
+        for data, flow in pairs:
+            outcome = case.frame(data)
+            assert outcome.flow == flow
     case.send()
     case.settle()
     case.drain()
