@@ -18,9 +18,6 @@ import time
 BENCH_RUNS = ["workload", "parser", "match", "policer", "queues", "limits", "release",
               "registers", "commits", "ctl_reset", "core_reset", "mixed"]
 
-# bench runs whose pop and release outputs must follow release 1.1 exactly K cycles later
-SWEEP_RUNS = {"queues"}
-
 CORE_PS = 8700
 CTL_PS = 20000
 CORE_FIRST_EDGE_PS = CORE_PS // 2
@@ -522,6 +519,7 @@ class Log:
         self.passes = []
         self.primary_flow = []
         self.macros = {}
+        self.refills = []
         self.window = None
         self.end = None
         with open(path) as text:
@@ -544,6 +542,8 @@ class Log:
                     self.passes.append((int(f[1]), int(f[2]), normal(f[3])))
                 elif kind == "F":
                     self.primary_flow.append((int(f[1]), None if f[2].lower() in ("x", "z") else int(f[2], 16)))
+                elif kind == "P":
+                    self.refills.append(int(f[1]))
                 elif kind == "M":
                     self.macros[(int(f[1]), int(f[2]))] = (int(f[3]), int(f[4]), int(f[5]))
                 elif kind == "W":
@@ -564,6 +564,13 @@ class Log:
                 spans[-1][1] = cycle
             level = core
         return [(a, b if b is not None else self.end) for a, b in spans]
+
+    def refill_flow(self, cycle):
+        """Flow that the policer refills in this cycle, or None before its first mark."""
+        position = bisect.bisect_right(self.refills, cycle) - 1
+        if position < 0:
+            return None
+        return (cycle - self.refills[position]) % 16
 
     def accesses(self):
         """Register accesses at the port: rise, fall, we, addr, wdata, acknowledge edge and data."""
@@ -600,67 +607,95 @@ class Comparison:
 
     # cls_ready held low at least this long can make a later pass start later in cqm_lp
     STALL_CYCLES = 40
+    # the first result that comes 2K late must follow the stall's end within this many cycles
     STALL_REACH = 300
+    # outputs follow a change of the results' lateness within this many cycles
+    SETTLE = 48
 
-    def __init__(self, name, reference, candidate, offset, readback_offset, strict_outputs, scheduled):
+    def __init__(self, name, reference, candidate, offset, readback_offset, scheduled):
         self.name = name
         self.ref = reference
         self.lp = candidate
         self.k = offset
         self.readback_offset = readback_offset
-        self.strict_outputs = strict_outputs
         self.scheduled = scheduled
         self.errors = []
         self.notes = []
+        self.listed = []
         self.figures = {}
         self.torn = []
+        self.reaches = []
+        self.races = []
 
     def error(self, cycle, message):
         self.errors.append((cycle, message))
 
     def run(self):
+        self.stalls()
         self.results()
         self.unmatched()
         self.register_port()
         self.register_bus()
+        self.config_near_resets()
+        self.policer_races()
         self.outputs()
-        self.stalls()
+        self.transfers()
         self.errors.sort(key=lambda e: e[0])
-        if self.errors:
-            first = self.errors[0][0]
-            stall = next(((a, b) for a, b in self.long_stalls if b <= first <= b + self.STALL_REACH), None)
-            if stall and self.scheduled:
-                self.error(stall[0], f"cls_ready was low for {stall[1] - stall[0]} cycles from cycle {stall[0]}: "
-                                     f"random traffic must stay clear of the known limit")
-            elif stall:
-                self.notes.append(f"cls_ready was low for {stall[1] - stall[0]} cycles from cycle {stall[0]}, and cqm_lp "
-                                  f"falls further behind from cycle {first}: {len(self.errors)} differences from there on "
-                                  f"are the known limit of the two-step read, and the runs are compared up to it")
-                self.figures["known_limit"] = first
-                self.errors = []
         return not self.errors
 
     def results(self):
+        """Results in order, each K cycles after release 1.1. A stall of cls_ready opens a reach
+        in which results may come 2K late instead, from one pass on and for as long as the frames
+        behind it keep the passes back to back. The first result that is K late again closes it."""
         k = self.k
         asserts = [a for a, _ in self.ref.core_resets()]
         ref = self.ref.results
         lp = self.lp.results
         lost = 0
         offsets = collections.Counter()
+        reach_offsets = collections.Counter()
+        stalls = list(self.long_stalls)
+        reach = None
         j = 0
+
+        def lateness(cycle, late, handle):
+            nonlocal reach
+            while stalls and stalls[0][0] <= cycle:
+                a, b = stalls.pop(0)
+                reach = dict(stall=(a, b), first=None, last=None, closed=None)
+                self.reaches.append(reach)
+            if reach is not None and reach["first"] is None and cycle > reach["stall"][1] + self.STALL_REACH:
+                reach["closed"] = cycle
+                reach = None
+            if reach is not None:
+                reach_offsets[late] += 1
+            else:
+                offsets[late] += 1
+            if late == k:
+                if reach is not None and reach["first"] is not None:
+                    reach["closed"] = cycle
+                    reach = None
+                return
+            if late == 2 * k and reach is not None:
+                if reach["first"] is None:
+                    reach["first"] = cycle
+                reach["last"] = cycle
+                return
+            where = (f"within the reach of the stall at cycle {reach['stall'][0]}, where only {k} and {2 * k} hold"
+                     if reach is not None else f"outside the reach of a stall, expected {k}")
+            self.error(cycle, f"result {handle} at cycle {cycle + late} in cqm_lp, {late} cycles after release 1.1 "
+                              f"(cycle {cycle}), {where}")
+
         for cycle, flow, handle, length in ref:
             may_be_lost = any(a - k <= cycle < a for a in asserts)
             if j < len(lp) and lp[j][1:] == (flow, handle, length) and (lp[j][0] == cycle + k or not may_be_lost):
-                offsets[lp[j][0] - cycle] += 1
-                if lp[j][0] != cycle + k:
-                    self.error(cycle, f"result {handle} (flow {flow}, length {length}) at cycle {lp[j][0]} in cqm_lp, "
-                                      f"{lp[j][0] - cycle} cycles after release 1.1 (cycle {cycle}), expected {k}")
+                lateness(cycle, lp[j][0] - cycle, handle)
                 j += 1
             elif may_be_lost:
                 lost += 1
             elif cycle + k >= self.lp.end:
                 pass
-            elif j < len(lp) and lp[j][0] == cycle + k and lp[j][2:] == (handle, length):
+            elif j < len(lp) and lp[j][0] in (cycle + k, cycle + 2 * k) and lp[j][2:] == (handle, length):
                 message = (f"result {handle} (length {length}) at cycle {cycle} goes to flow {flow} in release 1.1, "
                            f"to flow {lp[j][1]} in cqm_lp")
                 change = self.primary_change(cycle, {flow, lp[j][1]})
@@ -682,9 +717,11 @@ class Comparison:
         for extra in lp[j:]:
             if extra[0] - k < self.ref.end:
                 self.error(extra[0] - k, f"result {extra} in cqm_lp has no counterpart in release 1.1")
-        self.figures["results"] = sum(offsets.values())
+        self.figures["results"] = sum(offsets.values()) + sum(reach_offsets.values())
         self.figures["offsets"] = dict(offsets)
+        self.figures["reach_offsets"] = dict(reach_offsets)
         self.figures["lost"] = lost
+        self.flows = {handle: (cycle, flow) for cycle, flow, handle, _ in ref}
 
     def primary_change(self, cycle, flows):
         """The last change of the primary flow between the two flows, up to two passes (144 cycles) before cycle."""
@@ -817,29 +854,174 @@ class Comparison:
         self.figures["commits_after_pass"] = sum(1 for a in ref if command_kind(a[2], a[1], a[3]) == "commit"
                                                  and a[0] + 1 in offered)
 
+    def config_near_resets(self):
+        """REG_CONFIG writes whose request or completion lies within 64 cycles of a core reset. The
+        register checks above judge each of them like any other access."""
+        edges = [cycle for span in self.ref.core_resets() for cycle in span]
+        near = []
+        for access in self.ref.accesses():
+            if not (access["we"] and access["addr"] == REG_CONFIG):
+                continue
+            rise = edge_to_cycle(access["rise"])
+            finish = edge_to_cycle(access["ack"]) if access["ack"] is not None else rise + 64
+            if any(rise - 64 <= edge <= finish + 64 for edge in edges):
+                near.append(access)
+        self.figures["config_near_reset"] = len(near)
+        self.figures["config_near_reset_unacknowledged"] = sum(1 for a in near if a["ack"] is None)
+
+    def policer_races(self):
+        """Frames whose policing differs because the policer refilled their flow between their
+        arrivals in the two revisions. The refill counter runs free from core reset, so a frame
+        that arrives K cycles later can see one refill more, or one fewer, than in release 1.1."""
+        k = self.k
+        fates = [dict(), dict()]
+        for n, log in enumerate((self.ref, self.lp)):
+            for _, value in log.outputs.get("l", []):
+                word = normal(value)
+                if word >> 34 & 1:
+                    fates[n][word & 0xFFFFFFFF] = word >> 32 & 3
+        for handle, (cycle, flow) in sorted(self.flows.items(), key=lambda item: item[1][0]):
+            number = int(handle, 16)
+            if (fates[0].get(number) == 0) == (fates[1].get(number) == 0):
+                continue
+            active = next((race for race in self.races if race[0] == flow and race[1] <= cycle < race[2]), None)
+            if active:
+                # the bucket of a flow whose policing differed once can differ from then on
+                active[2] = max(active[2], self.lane_settles(flow, cycle))
+                active[3] += 1
+                continue
+            refilled = [x for x in range(cycle + 1, cycle + k + 1) if self.ref.refill_flow(x) == flow]
+            if not refilled:
+                self.error(cycle, f"frame {handle} of flow {flow} is released by the policer in "
+                                  f"{'release 1.1' if fates[0].get(number) == 0 else 'cqm_lp'} only, and no refill "
+                                  f"of its flow lies between its arrivals")
+                continue
+            self.races.append([flow, cycle, self.lane_settles(flow, cycle), 1, handle, refilled[0]])
+        for flow, start, end, frames, handle, refilled in self.races:
+            self.listed.append((start, end, f"flow {flow}: frame {handle} meets the refill of its flow at cycle "
+                                            f"{refilled} in cqm_lp only, so its policing differs ({frames} frames "
+                                            f"of the flow in all), and the flow's pops, releases and backlog may "
+                                            f"differ until its queue is empty in both"))
+
+    def lane_settles(self, flow, cycle):
+        """First cycle after cycle at which flow's backlog is zero in both revisions, K apart."""
+        ref = [(c, normal(v) >> 20 * flow & 0xFFFFF) for c, v in self.ref.outputs.get("b", [])]
+        lp = [(c - self.k, normal(v) >> 20 * flow & 0xFFFFF) for c, v in self.lp.outputs.get("b", [])]
+        points = sorted({c for c, _ in ref + lp if c > cycle + self.k})
+        for p in points:
+            a = next((v for c, v in reversed(ref) if c <= p), 0)
+            b = next((v for c, v in reversed(lp) if c <= p), 0)
+            if a == 0 and b == 0:
+                return p + 8
+        return self.ref.end
+
+    def race_flow(self, cycle):
+        return {race[0] for race in self.races if race[1] <= cycle < race[2]}
+
+    def zones(self):
+        """Per reach: the span whose outputs are compared at 2K, and the span in which they may
+        also follow at K while the lateness changes."""
+        zones = []
+        for reach in self.reaches:
+            a, b = reach["stall"]
+            if reach["first"] is None:
+                zones.append((a, b + self.STALL_REACH, None))
+                continue
+            last = reach["last"] + self.SETTLE if reach["closed"] is not None else self.ref.end
+            zones.append((a, last, (reach["first"] + self.SETTLE, reach["last"])))
+        return zones
+
     def outputs(self):
+        """Every output, every run. Outside a stall's reach the outputs of cqm_lp follow release 1.1
+        exactly K cycles later (hdr_tready and scan_out in the same cycle). Within a reach, where the
+        results came 2K late, they follow at 2K, and either K or 2K where the lateness changes. What
+        differs in a reach or in a flow whose policing a refill changed is listed as a span."""
         k = self.k
         spans = self.ref.core_resets()
         # before the first reset the outputs are those of unreset flops
         excluded = [(-1, spans[0][1] + k + 8)] if spans else []
         excluded += [(a - k - 1, b + k + 8) for a, b in spans]
-        groups = {"u": 0, "s": 0, "k": k, "p": k, "r": k, "l": k, "b": k}
         names = {"u": "hdr_tready", "s": "scan_out", "k": "cls_ready", "p": "pop_req_ready", "r": "pop response",
                  "l": "release offer", "b": "bklg_bytes"}
+        zones = self.zones()
+        end = min(self.ref.end, self.lp.end - 2 * k)
         differing = {}
-        for group, offset in groups.items():
-            count, first = compare_changes(self.ref.outputs.get(group, []), self.lp.outputs.get(group, []), offset,
-                                           min(self.ref.end, self.lp.end - offset), excluded[:1] if offset == 0 else excluded)
-            if not count:
-                continue
-            differing[names[group]] = (count, first)
-            message = (f"{names[group]} differs in {count} cycles, first at release-1.1 cycle {first[0]} "
-                       f"(release 1.1 {first[1]}, cqm_lp {first[2]} {offset} cycles later)")
-            if offset == 0 or self.strict_outputs:
-                self.error(first[0], message)
-            else:
-                self.notes.append(message + ", not judged in this run")
+        for group, name in names.items():
+            base = 0 if group in "us" else k
+
+            def allowed(cycle):
+                for low, high, strict in zones:
+                    if low <= cycle < high:
+                        if base == 0:
+                            return (0, k), (low, high)
+                        if strict and strict[0] <= cycle < strict[1]:
+                            return (2 * k,), (low, high)
+                        return (k, 2 * k), (low, high)
+                return (base,), None
+
+            ref = self.ref.outputs.get(group, [])
+            lp = self.lp.outputs.get(group, [])
+            boundaries = [edge for zone in zones for edge in (zone[0], zone[1]) + (zone[2] or ())]
+            runs = difference_runs(ref, lp, allowed, end, excluded if base else excluded[:1], boundaries)
+            count = 0
+            listed = {}
+            for first, stop, zone, ref_value, lp_value in runs:
+                reason = None
+                if zone is not None:
+                    reason = f"the reach of the stall at cycle {zone[0]}"
+                elif group in "rlb" and self.race_only(group, first, stop, ref_value, lp_value):
+                    reason = "policing changed by a refill"
+                if reason:
+                    span = listed.setdefault(reason, [first, stop, 0, 0])
+                    span[1] = stop
+                    span[2] += stop - first
+                    span[3] += 1
+                    continue
+                count += stop - first
+                self.error(first, f"{name} differs in cycles {first} to {stop - 1} (release 1.1 {ref_value}, "
+                                  f"cqm_lp {lp_value} {base} cycles later)")
+            for reason, (first, stop, cycles, pieces) in listed.items():
+                self.listed.append((first, stop, f"{name} differs in {cycles} cycles ({pieces} pieces) within {reason}"))
+            if count:
+                differing[name] = count
         self.figures["outputs_differ"] = differing
+
+    def race_only(self, group, first, stop, ref_value, lp_value):
+        flows = set()
+        for c in (first, stop - 1):
+            flows |= self.race_flow(c)
+        if not flows:
+            return False
+        a, b = normal(ref_value), normal(lp_value)
+        if group == "b":
+            return all(a >> 20 * f & 0xFFFFF == b >> 20 * f & 0xFFFFF for f in range(16) if f not in flows)
+        if group == "r":
+            return all(not value >> 48 & 1 or value >> 43 & 15 in flows for value in (a, b))
+        handles = [v & 0xFFFFFFFF for v in (a, b) if v >> 34 & 1]
+        return all(self.flows.get(f"{h:08x}", (0, None))[1] in flows for h in handles)
+
+    def transfers(self):
+        """Order of what leaves the block, independent of its timing: the handles that each flow's
+        pops return and the releases with their causes must be the same in both revisions."""
+        races = {race[0] for race in self.races}
+        for group, name in (("r", "pop responses"), ("l", "releases")):
+            sequences = []
+            for log in (self.ref, self.lp):
+                found = collections.defaultdict(list)
+                for cycle, value in log.outputs.get(group, []):
+                    word = normal(value)
+                    if group == "r" and word >> 48 & 1 and not word >> 47 & 1:
+                        found[word >> 43 & 15].append(word & ((1 << 43) - 1))
+                    elif group == "l" and word >> 34 & 1:
+                        flow = self.flows.get(f"{word & 0xFFFFFFFF:08x}", (0, None))[1]
+                        found[flow].append(word & ((1 << 34) - 1))
+                sequences.append(found)
+            for flow in sorted(set(sequences[0]) | set(sequences[1]), key=str):
+                if flow in races:
+                    continue
+                if sequences[0][flow] != sequences[1][flow]:
+                    self.error(0, f"{name} of flow {flow}: {len(sequences[0][flow])} in release 1.1 and "
+                                  f"{len(sequences[1][flow])} in cqm_lp, not in the same order")
 
     def stalls(self):
         """Runs of cls_ready low outside resets, longest first in the figures."""
@@ -857,30 +1039,40 @@ class Comparison:
         self.figures["longest_stall"] = max((b - a for a, b in runs), default=0)
 
 
-def compare_changes(ref, lp, offset, end, excluded):
-    """Cycles in [0, end) where the reference's value differs from the candidate's offset cycles later."""
-    points = sorted({c for c, _ in ref} | {c - offset for c, _ in lp} | {0})
-    points = [p for p in points if 0 <= p < end]
-    i = j = 0
-    ref_value = lp_value = None
-    count = 0
-    first = None
+def difference_runs(ref, lp, allowed, end, excluded, boundaries):
+    """Spans of cycles in [0, end) where the reference's value matches the candidate's at none of
+    the offsets that allowed(cycle) gives: (first, stop, zone, reference value, candidate value).
+    allowed() must be constant between boundaries."""
+    points = {0}
+    points.update(c for c, _ in ref)
+    for shift in (0, 3, 6):
+        points.update(c - shift for c, _ in lp)
+    for low, high in excluded:
+        points.update((low, high))
+    points.update(boundaries)
+    points = sorted(p for p in points if 0 <= p < end)
+    lp_cycles = [c for c, _ in lp]
+    ref_cycles = [c for c, _ in ref]
+
+    def lp_at(cycle):
+        position = bisect.bisect_right(lp_cycles, cycle) - 1
+        return lp[position][1] if position >= 0 else None
+
+    runs = []
     for n, p in enumerate(points):
-        while i < len(ref) and ref[i][0] <= p:
-            ref_value = ref[i][1]
-            i += 1
-        while j < len(lp) and lp[j][0] - offset <= p:
-            lp_value = lp[j][1]
-            j += 1
-        if normal(ref_value) == normal(lp_value):
-            continue
         stop = points[n + 1] if n + 1 < len(points) else end
-        for c in range(p, stop):
-            if not any(low <= c < high for low, high in excluded):
-                count += 1
-                if first is None:
-                    first = (c, ref_value, lp_value)
-    return count, first
+        if any(low <= p < high for low, high in excluded):
+            continue
+        position = bisect.bisect_right(ref_cycles, p) - 1
+        ref_value = ref[position][1] if position >= 0 else None
+        shifts, zone = allowed(p)
+        if any(normal(ref_value) == normal(lp_at(p + s)) for s in shifts):
+            continue
+        if runs and runs[-1][1] == p and runs[-1][2] == zone:
+            runs[-1][1] = stop
+        else:
+            runs.append([p, stop, zone, ref_value, lp_at(p + shifts[0])])
+    return runs
 
 
 def fidelity_lines(path):
@@ -1076,7 +1268,8 @@ def main():
     mismatches = 0
     readback_shifts = collections.Counter()
     readback_edges = collections.Counter()
-    limits = []
+    lateness = collections.Counter()
+    reach_lateness = collections.Counter()
     comparisons = {}
     for name in names:
         problems = [f"{label} {p}" for label, p in replayed[name].items() if p]
@@ -1094,13 +1287,12 @@ def main():
             continue
         if not faithful:
             failures.append(f"{name}: the replay of release 1.1 does not reproduce its recording")
-        strict = name in SWEEP_RUNS or name.startswith("random")
-        comparison = Comparison(name, reference, candidate, k, readback_offset, strict, name.startswith("random"))
+        comparison = Comparison(name, reference, candidate, k, readback_offset, name.startswith("random"))
         good = comparison.run()
         comparisons[name] = comparison
         f = comparison.figures
-        offsets = ",".join(str(o) for o in sorted(f["offsets"])) or "-"
-        verdict = "MISMATCH" if not good else "equal to " + str(f["known_limit"]) if "known_limit" in f else "equal"
+        offsets = ",".join(str(o) for o in sorted(set(f["offsets"]) | set(f["reach_offsets"]))) or "-"
+        verdict = "MISMATCH" if not good else "equal"
         late = f"{f['late_acks'][0]}/{f['late_acks'][1]}"
         print(f"{name:<12} {reference.end:>8} {f['results']:>7} {f['lost']:>4}  {offsets:<7} {f['unmatched']:>9} "
               f"{f['races']:>5}  {f['accesses']:>8}  {late:>5}  {f['commits_after_pass']:>7}  {f['longest_stall']:>5}  "
@@ -1111,6 +1303,19 @@ def main():
             print(f"    ... {len(comparison.errors) - 8} more")
         for message in comparison.notes:
             print(f"    note: {message}")
+        for reach in comparison.reaches:
+            a, b = reach["stall"]
+            if reach["first"] is None:
+                text = "every result behind it came exactly K cycles late"
+            else:
+                closed = f"up to cycle {reach['closed']}" if reach["closed"] is not None else "to the end of the run"
+                text = f"results {2 * k} cycles late from release-1.1 cycle {reach['first']} to {reach['last']}, {closed}"
+            print(f"    stall: cls_ready low for {b - a} cycles from cycle {a}: {text}")
+        for first, stop, reason in comparison.listed:
+            print(f"    listed: {first} to {stop - 1}: {reason}")
+        if f["config_near_reset"]:
+            print(f"    REG_CONFIG writes within 64 cycles of a core reset: {f['config_near_reset']} judged "
+                  f"({f['config_near_reset_unacknowledged']} cut by the reset, unacknowledged in both)")
         if not good:
             mismatches += 1
         totals["cycles"] += reference.end
@@ -1126,8 +1331,13 @@ def main():
         for (kind, shift), count in f["ack_shifts"].items():
             if kind == "read-back":
                 readback_edges[shift] += count
-        if "known_limit" in f:
-            limits.append(f"{name} up to cycle {f['known_limit']}")
+        for late, count in f["offsets"].items():
+            lateness[late] += count
+        for late, count in f["reach_offsets"].items():
+            reach_lateness[late] += count
+        totals["stalls"] += len(comparison.reaches)
+        totals["listed"] += len(comparison.listed)
+        totals["config near reset"] += f["config_near_reset"]
         if name.startswith("random"):
             totals["random cycles"] += reference.end
             totals["random frames"] += schedules[name].frames
@@ -1154,6 +1364,14 @@ def main():
           f"({totals['random config upper']} with bits 31:4 set)")
     print(f"passes with a frame on the primary flow, whose primary flow changed within {k} cycles after the result: "
           f"{totals['races']}, {totals['random races']} of them in random traffic")
+    print("lateness of cqm_lp results, cycles: " + ", ".join(f"{late} x{count}" for late, count in sorted(lateness.items()))
+          + f" outside a stall's reach; " + (", ".join(f"{late} x{count}" for late, count in sorted(reach_lateness.items()))
+                                             or "none") + f" within the reach of {totals['stalls']} stalls")
+    odd = sorted(set(lateness) - {k}) + sorted(set(reach_lateness) - {k, 2 * k})
+    if odd:
+        print(f"lateness other than {k}, or {2 * k} after a stall: {odd}")
+    print(f"spans listed and not judged cycle by cycle: {totals['listed']}; REG_CONFIG writes within 64 cycles of "
+          f"a core reset: {totals['config near reset']}, all judged")
     if totals["config differences"]:
         print(f"{totals['config differences']} results went to another flow in cqm_lp next to a REG_CONFIG write")
     if seeds and names and not totals["random races"]:
@@ -1183,8 +1401,8 @@ def main():
     if verdict_fail:
         print(f"LP COMPARE FAIL: {mismatches} runs differ, {len(failures)} problems ({elapsed:.0f} s)")
         return 1
-    limited = f", {'; '.join(limits)} (the known limit)" if limits else ""
-    print(f"LP COMPARE PASS: {len(comparisons)} runs, every result exactly {k} cycles later{limited} ({elapsed:.0f} s)")
+    print(f"LP COMPARE PASS: {len(comparisons)} runs, every result in order, {k} cycles later or {2 * k} within "
+          f"a stall's reach ({elapsed:.0f} s)")
     return 0
 
 

@@ -48,6 +48,9 @@ module lp_compare_probe (
   input logic         result_pointer,
   input logic [3:0]   primary_flow,
 
+  // policer's round-robin refill
+  input logic [3:0]   refill_flow,
+
   // register bus at the hub
   input logic         bus_done,
   input logic [31:0]  bus_rdata,
@@ -70,6 +73,8 @@ module lp_compare_probe (
   localparam int GROUP_STATIC = 2;
   localparam int GROUP_POP = 3;
   localparam int GROUP_RELEASE = 4;
+  localparam int GROUP_HEADER_TAKEN = 5;
+  localparam int GROUP_POP_TAKEN = 6;
   localparam int GROUP_END = 9;
 
   int upstream_file = 0;
@@ -144,6 +149,17 @@ module lp_compare_probe (
     if (downstream_file != 0 && $time > 1) $fwrite(downstream_file, "%0d %0d %h\n", $time, GROUP_RELEASE, pop_rel_ready);
   end
 
+  // Handshakes go into the trace ahead of the changes that the source makes at the same edge,
+  // so that a replay can hold the source until its own design takes the transfer.
+  always @(posedge core_clk) begin
+    if (upstream_file != 0 && hdr_tvalid === 1'b1 && hdr_tready === 1'b1) begin
+      $fwrite(upstream_file, "%0d %0d 1\n", $time, GROUP_HEADER_TAKEN);
+    end
+    if (downstream_file != 0 && pop_req_valid === 1'b1 && pop_req_ready === 1'b1) begin
+      $fwrite(downstream_file, "%0d %0d 1\n", $time, GROUP_POP_TAKEN);
+    end
+  end
+
   // resets, by the first core edge that sees the new level
   always @(core_rst_n or ctl_rst_n) begin
     if (log_file != 0 && $time > 1) $fwrite(log_file, "X %0d %0d %0d %0d\n", cycle, ctl_edge, core_rst_n, ctl_rst_n);
@@ -190,6 +206,7 @@ module lp_compare_probe (
         $fwrite(log_file, "V %0d %0d %h\n", cycle, record_count[result_pointer], best_hit);
       end
       if (primary_flow !== previous_primary_flow) $fwrite(log_file, "F %0d %h\n", cycle, primary_flow);
+      if (refill_flow === 4'd0) $fwrite(log_file, "P %0d\n", cycle);
     end
     previous_hdr_tready <= hdr_tready;
     previous_cls_ready <= cls_ready;
@@ -262,6 +279,7 @@ bind cqm lp_compare_probe u_lp_compare_probe (
   .record_count(u_pass.record_count),
   .result_pointer(u_pass.result_pointer),
   .primary_flow(u_regs.primary_flow),
+  .refill_flow(u_policer.refill_flow),
   .bus_done(u_regs.bus_done),
   .bus_rdata(u_regs.bus_rdata),
   .rb_we(u_regs.rb_we),

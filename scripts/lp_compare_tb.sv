@@ -98,20 +98,47 @@ module lp_compare_tb;
     endcase
   endtask
 
+  // transfers taken by this design, for the replay of the two sources
+  longint header_taken_ps [$];
+  longint pop_taken_ps [$];
+  int header_taken = 0;
+  int pop_taken = 0;
+
+  always @(posedge core_clk) begin
+    if (hdr_tvalid === 1'b1 && hdr_tready === 1'b1) begin
+      header_taken_ps.push_back($time);
+      header_taken <= header_taken + 1;
+    end
+    if (pop_req_valid === 1'b1 && pop_req_ready === 1'b1) begin
+      pop_taken_ps.push_back($time);
+      pop_taken <= pop_taken + 1;
+    end
+  end
+
   // Every change is applied 1 ps after its recorded time, so that a change made by a clocked
   // process at an edge still reaches the design after that edge, as it did in the recording.
-  task automatic replay(input string path, input longint delay, input longint finish_delay);
+  // The header and pop sources are replayed as valid/ready sources: a change that the source
+  // made after a transfer waits until this design has taken that transfer, and keeps its
+  // distance from it. This keeps the stream intact when a design takes a beat later.
+  task automatic replay(input string path, input int first_group, input int last_group, input int taken_group,
+                        input longint delay, input bit finish, input longint finish_delay);
     int file;
     int fields;
     longint stamp;
     int group;
     logic [127:0] value;
+    longint anchor_recorded;
+    longint anchor_replay;
+    int transfers;
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("LP COMPARE: cannot read the trace %s", path);
       $finish;
       return;
     end
+    anchor_recorded = 0;
+    anchor_replay = delay;
+    transfers = 0;
     forever begin
       fields = $fscanf(file, "%d %d %h\n", stamp, group, value);
       if (fields != 3) begin
@@ -119,17 +146,35 @@ module lp_compare_tb;
         $finish;
         return;
       end
-      if (stamp > 0) begin
-        stamp = stamp + delay;
-      end
       if (group == 9) begin
-        stamp = stamp - delay + finish_delay;
+        $fclose(file);
+        if (!finish) begin
+          return;
+        end
+        stamp = stamp + finish_delay;
         if (stamp > $time) begin
           #(stamp - $time);
         end
-        $fclose(file);
         $finish;
         return;
+      end
+      if (group == taken_group) begin
+        transfers++;
+        if (group == 5) begin
+          wait (header_taken >= transfers);
+          anchor_replay = header_taken_ps[transfers - 1];
+        end else begin
+          wait (pop_taken >= transfers);
+          anchor_replay = pop_taken_ps[transfers - 1];
+        end
+        anchor_recorded = stamp;
+        continue;
+      end
+      if (group < first_group || group > last_group) begin
+        continue;
+      end
+      if (stamp > 0) begin
+        stamp = anchor_replay + stamp - anchor_recorded;
       end
       if (stamp + 1 > $time) begin
         #(stamp + 1 - $time);
@@ -544,8 +589,10 @@ module lp_compare_tb;
       drive(path);
     end else if ($value$plusargs("replay=%s", base)) begin
       fork
-        replay({base, ".up"}, 0, delay);
-        replay({base, ".down"}, delay, delay);
+        replay({base, ".up"}, 1, 2, -1, 0, 1'b1, delay);
+        replay({base, ".up"}, 0, 0, 5, 0, 1'b0, 0);
+        replay({base, ".down"}, 3, 3, 6, delay, 1'b0, 0);
+        replay({base, ".down"}, 4, 4, -1, delay, 1'b0, 0);
       join_none
     end else begin
       $display("LP COMPARE: give +schedule=FILE or +replay=BASE");
