@@ -19,10 +19,10 @@ lp-compare-short:
 	$(LP_COMPARE) --form short --lp-rtl $(LP_RTL_DIR) --work $(LP_COMPARE_DIR)/short
 
 # The short form on copies of the RTL with a deliberate fault: a commit that
-# writes all four macros in step A's slot, and a merge that takes the primary
-# flow in its own result cycle. Each passes only when the comparison finds the
-# copy different.
-LP_FAULTS := lp_commit_step_a lp_primary_flow_undelayed
+# writes all four macros in step A's slot, a merge that takes the primary flow
+# in its own result cycle, and pass control that drops a result after a long
+# stall. Each passes only when the comparison finds the copy different.
+LP_FAULTS := lp_commit_step_a lp_primary_flow_undelayed lp_result_after_stall
 
 lp-compare-fault:
 	for fault in $(LP_FAULTS); do \

@@ -121,9 +121,10 @@ name = "ack_early"
 build = "patch -p1 -s -d build/lp/src < tests/faults/ack_early.patch"
 fails = "bench"
 
-# Two broken copies of the two-step read must fail the comparison with the
-# release-1.1 RTL: a commit that writes all four macros in step A's slot, and
-# a merge that takes the primary flow in its own result cycle.
+# Three broken copies of the two-step read must fail the comparison with the
+# release-1.1 RTL: a commit that writes all four macros in step A's slot, a
+# merge that takes the primary flow in its own result cycle, and pass control
+# that drops a result after a long stall behind the policer.
 [[fault]]
 name = "lp_commit_step_a"
 build = "patch -p1 -s -d build/lp/src < tests/faults/lp_commit_step_a.patch"
@@ -133,5 +134,11 @@ says = "COMPARE FAIL"
 [[fault]]
 name = "lp_primary_flow_undelayed"
 build = "patch -p1 -s -d build/lp/src < tests/faults/lp_primary_flow_undelayed.patch"
+command = "make --no-print-directory lp-compare-short"
+says = "COMPARE FAIL"
+
+[[fault]]
+name = "lp_result_after_stall"
+build = "patch -p1 -s -d build/lp/src < tests/faults/lp_result_after_stall.patch"
 command = "make --no-print-directory lp-compare-short"
 says = "COMPARE FAIL"
