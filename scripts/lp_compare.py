@@ -987,6 +987,46 @@ class Comparison:
                 differing[name] = count
         self.figures["outputs_differ"] = differing
 
+    def late_replay_from(self):
+        """Release-1.1 cycle from which a second replay moves cqm_lp's pops and release ready by 2K:
+        the first result that came 2K late, or None when no reach has one."""
+        firsts = [reach["first"] for reach in self.reaches if reach["first"] is not None]
+        return min(firsts) if firsts else None
+
+    def reach_outputs(self, second):
+        """Outputs within each reach, judged on a replay whose pops and release ready come 2K late
+        from the first 2K-late result on. Its results must be those of the first replay, and its pop
+        port, release channel, backlog and cls_ready follow release 1.1 exactly 2K later there. The
+        spans that the first replay listed within a reach are then judged, not listed."""
+        k = self.k
+        if second.results != self.lp.results:
+            self.error(self.late_replay_from(), "the replay with the pops moved by 2K from the reach on gives other "
+                                                "classification results than the first replay")
+        zones = [zone[2] for zone in self.zones() if zone[2] is not None]
+        spans = self.ref.core_resets()
+        excluded = [(a - 2 * k - 1, b + 2 * k + 8) for a, b in spans]
+        end = min(self.ref.end, second.end - 2 * k)
+        outside = []
+        start = 0
+        for low, high in zones:
+            outside.append((start, low))
+            start = high
+        outside.append((start, 1 << 62))
+        names = {"k": "cls_ready", "p": "pop_req_ready", "r": "pop response", "l": "release offer", "b": "bklg_bytes"}
+        judged = 0
+        for group, name in names.items():
+            runs = difference_runs(self.ref.outputs.get(group, []), second.outputs.get(group, []),
+                                   lambda cycle: ((2 * k,), None), end, excluded + outside,
+                                   [edge for zone in zones for edge in zone])
+            for first, stop, _, ref_value, lp_value in runs:
+                self.error(first, f"{name} differs in cycles {first} to {stop - 1} within a stall's reach (release 1.1 "
+                                  f"{ref_value}, cqm_lp {lp_value} {2 * k} cycles later, pops moved by {2 * k})")
+        for low, high in zones:
+            judged += max(0, min(high, end) - low)
+        self.listed = [item for item in self.listed if "within the reach of the stall" not in item[2]]
+        self.figures["reach_cycles_judged"] = judged
+        return judged
+
     def race_only(self, group, first, stop, ref_value, lp_value):
         flows = set()
         for c in (first, stop - 1):
@@ -1247,9 +1287,11 @@ def main():
     print(f"recorded {len(names)} runs in {time.time() - started:.0f} s")
 
     # replays: release 1.1 as recorded, cqm_lp with its pop port and release ready K cycles later
-    def replay(name, sim, delay, label):
+    def replay(name, sim, delay, label, extra=0, extra_from=None):
         arguments = [f"+replay={work / 'traces' / name}", f"+compare_log={work / 'logs' / (name + '.' + label)}",
                      f"+delay_ps={delay * CORE_PS}"]
+        if extra_from is not None:
+            arguments += [f"+extra_ps={extra * CORE_PS}", f"+extra_from_ps={CORE_FIRST_EDGE_PS + extra_from * CORE_PS}"]
         if name in windows:
             arguments += [f"+count_from_ps={windows[name][0]}", f"+count_to_ps={windows[name][1]}"]
         return name, label, runner.simulate(sim, arguments, work / "logs" / f"{name}.{label}.out", 1800)
@@ -1293,6 +1335,22 @@ def main():
             failures.append(f"{name}: the replay of release 1.1 does not reproduce its recording")
         comparison = Comparison(name, reference, candidate, k, readback_offset, name.startswith("random"))
         good = comparison.run()
+        late_from = comparison.late_replay_from()
+        if late_from is not None:
+            _, _, problem = replay(name, candidate_sim, k, "lp2", k, late_from)
+            try:
+                second = Log(work / "logs" / f"{name}.lp2") if problem is None else None
+            except (OSError, ValueError) as error:
+                problem = str(error)
+            if problem:
+                failures.append(f"{name}: replay with the pops moved by {2 * k}: {problem}")
+            else:
+                judged = comparison.reach_outputs(second)
+                comparison.errors.sort(key=lambda e: e[0])
+                good = not comparison.errors
+                comparison.notes.append(f"outputs within the stall's reach judged at {2 * k} cycles on a replay with "
+                                        f"the pops and release ready moved by {2 * k} from cycle {late_from}: "
+                                        f"{judged} cycles")
         comparisons[name] = comparison
         f = comparison.figures
         offsets = ",".join(str(o) for o in sorted(set(f["offsets"]) | set(f["reach_offsets"]))) or "-"

@@ -121,7 +121,8 @@ module lp_compare_tb;
   // made after a transfer waits until this design has taken that transfer, and keeps its
   // distance from it. This keeps the stream intact when a design takes a beat later.
   task automatic replay(input string path, input int first_group, input int last_group, input int taken_group,
-                        input longint delay, input bit finish, input longint finish_delay);
+                        input longint delay, input bit finish, input longint finish_delay,
+                        input longint extra = 0, input longint extra_from = -1);
     int file;
     int fields;
     longint stamp;
@@ -172,6 +173,11 @@ module lp_compare_tb;
       end
       if (group < first_group || group > last_group) begin
         continue;
+      end
+      // from extra_from on, changes come extra later still
+      if (extra_from >= 0 && stamp >= extra_from) begin
+        anchor_replay += extra;
+        extra_from = -1;
       end
       if (stamp > 0) begin
         stamp = anchor_replay + stamp - anchor_recorded;
@@ -579,20 +585,25 @@ module lp_compare_tb;
     $finish;
   endtask
 
-  // A replay may delay the pop port and the release ready, and then runs on as much longer.
+  // A replay may delay the pop port and the release ready, from a set time by more, and then
+  // runs on as much longer.
   initial begin
     string path;
     string base;
     longint delay = 0;
+    longint extra = 0;
+    longint extra_from = -1;
     void'($value$plusargs("delay_ps=%d", delay));
+    void'($value$plusargs("extra_ps=%d", extra));
+    void'($value$plusargs("extra_from_ps=%d", extra_from));
     if ($value$plusargs("schedule=%s", path)) begin
       drive(path);
     end else if ($value$plusargs("replay=%s", base)) begin
       fork
-        replay({base, ".up"}, 1, 2, -1, 0, 1'b1, delay);
+        replay({base, ".up"}, 1, 2, -1, 0, 1'b1, delay + extra);
         replay({base, ".up"}, 0, 0, 5, 0, 1'b0, 0);
-        replay({base, ".down"}, 3, 3, 6, delay, 1'b0, 0);
-        replay({base, ".down"}, 4, 4, -1, delay, 1'b0, 0);
+        replay({base, ".down"}, 3, 3, 6, delay, 1'b0, 0, extra, extra_from);
+        replay({base, ".down"}, 4, 4, -1, delay, 1'b0, 0, extra, extra_from);
       join_none
     end else begin
       $display("LP COMPARE: give +schedule=FILE or +replay=BASE");
