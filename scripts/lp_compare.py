@@ -1045,11 +1045,20 @@ class Comparison:
         """Order of what leaves the block, independent of its timing: the handles that each flow's
         pops return and the releases with their causes must be the same in both revisions."""
         races = {race[0] for race in self.races}
+        # A pop response or release in the K cycles before a core reset comes after the reset's
+        # assertion in cqm_lp, and is lost there, as a result is.
+        asserts = [a for a, _ in self.ref.core_resets()]
+        k = self.k
+        lost = 0
         for group, name in (("r", "pop responses"), ("l", "releases")):
             sequences = []
-            for log in (self.ref, self.lp):
+            for log, shift in ((self.ref, 0), (self.lp, k)):
                 found = collections.defaultdict(list)
                 for cycle, value in log.outputs.get(group, []):
+                    if any(a - k <= cycle - shift < a for a in asserts):
+                        if shift == 0 and normal(value) >> (48 if group == "r" else 34) & 1:
+                            lost += 1
+                        continue
                     word = normal(value)
                     if group == "r" and word >> 48 & 1 and not word >> 47 & 1:
                         found[word >> 43 & 15].append(word & ((1 << 43) - 1))
@@ -1063,6 +1072,7 @@ class Comparison:
                 if sequences[0][flow] != sequences[1][flow]:
                     self.error(0, f"{name} of flow {flow}: {len(sequences[0][flow])} in release 1.1 and "
                                   f"{len(sequences[1][flow])} in cqm_lp, not in the same order")
+        self.figures["lost_transfers"] = lost
 
     def stalls(self):
         """Runs of cls_ready low outside resets, longest first in the figures."""
@@ -1383,6 +1393,7 @@ def main():
         totals["cycles"] += reference.end
         totals["results"] += f["results"]
         totals["lost"] += f["lost"]
+        totals["lost transfers"] += f["lost_transfers"]
         totals["unmatched"] += f["unmatched"]
         totals["races"] += f["races"]
         totals["config differences"] += f.get("config_differences", 0)
@@ -1417,6 +1428,8 @@ def main():
     print(f"compared {totals['cycles']} core cycles in {len(comparisons)} runs: {totals['results']} classification "
           f"results ({totals['unmatched']} to the primary flow), {totals['lost']} lost to a core reset within {k} cycles "
           f"of it, {totals['accesses']} register accesses")
+    print(f"pop responses and releases in the {k} cycles before a core reset, which cqm_lp loses to it: "
+          f"{totals['lost transfers']}")
     print(f"random traffic: {totals['random cycles']} cycles, {totals['random frames']} frames, "
           f"{totals['random core resets']} core and {totals['random control resets']} control resets; under traffic "
           f"{totals['random commit']} commits ({totals['random commit row 0 or 63']} to rows 0 and 63, "
