@@ -1,6 +1,7 @@
 name,figure,value
 cqm,bench_frame_cycles,16
 cqm,bench_frame_cycles_commits,16.31
+cqm,bench_lone_frame_cycles,77
 cqm,bench_pop_latency_cycles,5
 cqm,bench_pop_spacing_cycles,2
 cqm,bench_release_spacing_cycles,1
@@ -21,6 +22,7 @@ cqm,timed_endpoints,48218
 cqm,wire_length_um,5.24277e+06
 cqm_135,bench_frame_cycles,16
 cqm_135,bench_frame_cycles_commits,16.31
+cqm_135,bench_lone_frame_cycles,77
 cqm_135,bench_pop_latency_cycles,5
 cqm_135,bench_pop_spacing_cycles,2
 cqm_135,bench_release_spacing_cycles,1
@@ -41,6 +43,7 @@ cqm_135,timed_endpoints,48206
 cqm_135,wire_length_um,5.22521e+06
 cqm_lp,bench_frame_cycles,16
 cqm_lp,bench_frame_cycles_commits,16.31
+cqm_lp,bench_lone_frame_cycles,80
 cqm_lp,bench_pop_latency_cycles,5
 cqm_lp,bench_pop_spacing_cycles,2
 cqm_lp,bench_release_spacing_cycles,1
@@ -61,6 +64,7 @@ cqm_lp,timed_endpoints,51096
 cqm_lp,wire_length_um,5.13581e+06
 cqm_peak,bench_frame_cycles,16
 cqm_peak,bench_frame_cycles_commits,16.31
+cqm_peak,bench_lone_frame_cycles,77
 cqm_peak,bench_pop_latency_cycles,5
 cqm_peak,bench_pop_spacing_cycles,2
 cqm_peak,bench_release_spacing_cycles,1
