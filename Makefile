@@ -84,7 +84,7 @@ ci: cases-check ci-function flow-ci ci-g135 ci-lp
 # Every level from a clean checkout to GDS and views, the sign-off command on
 # each, and the project's own checks. The four layouts are built side by
 # side. The sign-off runs go two at a time, seven threads each: two took
-# 26 GB together at their peak, and one alone 15 GB. The checksums of the
+# 36.7 GB together at their peak in run 11, and one alone 19.5 GB. The checksums of the
 # release-1.0 layout, the release-1.1 peak-rate layout, the release-1.2
 # layout of the grade and the release-1.3 layout of cqm_lp are checked again
 # after all layouts are built. SIGNOFF_OPTIONS=--record renews

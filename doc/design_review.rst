@@ -238,5 +238,7 @@ This review read the plan's section on the power recovery, as first written with
    * - 33
      - The bench's tail delays of 72 to 75 cycles put a decision from two cycles after a pop's decode to one before it. With k = 3 they fall two to five cycles after, so two queue-manager collisions (a frame linked behind another, and the free-cache refill) go unreached on ``cqm_lp``, and coverage and mutants of unchanged logic can lose them.
      - minor
-     - The comparison run repeats those sweeps with the delays moved by k. A mutant in unchanged logic that only these sweeps killed is listed.
-     - ``make lp-compare``, whose ``queues`` run with the pops moved by three cycles gives the pop, release and backlog outputs of release 1.1 exactly three cycles later. At ``cqm_lp`` sign-off's coverage misses the write-buffer hit of a pop (99.7% of lines, 99.3% of branches). No mutant of the default draw survives in that logic, and the one survivor, mutant 28, lies in step A's EtherType test (``runs/11_release_1_3.rst``).
+     - The bench takes each level's classification latency from its design file, as it takes the clock periods, and moves the timed pops and waits of the cases by the difference to the latency they were written for. The pop schedules that meet frames still being sent start as much later. A lone frame must be queued exactly that latency plus the queue manager's 6 cycles after its last beat, so a bench built for the wrong latency fails.
+     - Sign-off at ``cqm_lp`` in run 11: coverage 100% of lines and branches, the write-buffer hit of a pop included, and the lone-frame figure 80 cycles (77 at the other levels). Mutant 28 of the default draw, the LLC term of step A's EtherType test, is killed by the match run's LLC and Ethernet II frames against EtherType and DSAP rules in every bank and held-key slot (``runs/12_release_1_3_1.rst``). Closed.
+
+Run 11 (``runs/12_release_1_3_1.rst``) closes row 33, whose sweeps the bench now moves by the level's latency, and the survivor of row 33's cover, mutant 28, which the match run's LLC frames kill. It repeats the covers of rows 29 to 32 on the unchanged layout of ``cqm_lp``: 78.13 mW on the workload (row 29), the ``commits`` run and ``make lp-compare`` with its broken copies (row 30), +1.077 ns of setup (row 31), and every result in order, 3 cycles later or 6 within the reach of a stall, over 415,121 results in 44 runs (row 32). It also confirms the consequence of the later results that the interface specification gives for a stall behind the policer, and adds the one for a refill of a flow's bucket.

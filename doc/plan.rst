@@ -311,7 +311,7 @@ The counts are over 88 passes, 16,896 bank rows: 12,422 survive step A, 8,175 re
 Budgets
 ^^^^^^^
 
-The target is at most 80.0 mW on the sign-off workload, 16% below release 1.1. The step-B reads save 16.3 mW in the banks by the model's rates. Clock-gating the unread capture flops and keeping the step-B comparators still should save 1 to 2 mW more, against 648 new flops: the step-B copy of the held keys (392), the carried alive masks, read requests, prefix lengths, port enables, priorities and flows (180 more than the base revision's comparator results), the delayed row, enables and flags of pass control (51), the delayed primary flow of the merge (12) and the flags that gate the capture flops and time the read-back (13). The carried fields load only in rows where some key is alive, and each bank registers one result priority and flow for all held keys where the base revision registers one for each. So the block should come to about 77 to 79 mW. Cell count, utilization (about 51%), site density (at most 65%), timing, port budgets, insertion delay and drop keep the base targets. The new flops bring the scan netlist to 53.4% of the base outline, so ``cqm_lp`` misses the utilization of the base by 2.4 points, and its floorplan check holds it to 54%.
+The target is at most 80.0 mW on the sign-off workload, 16% below release 1.1. The step-B reads save 16.3 mW in the banks by the model's rates. Clock-gating the unread capture flops and keeping the step-B comparators still should save 1 to 2 mW more, against 648 new flops: the step-B copy of the held keys (392), the carried alive masks, read requests, prefix lengths, port enables, priorities and flows (180 more than the base revision's comparator results), the delayed row, enables and flags of pass control (51), the delayed primary flow of the merge (12) and the flags that gate the capture flops and time the read-back (13). The carried fields load only in rows where some key is alive, and each bank registers one result priority and flow for all held keys where the base revision registers one for each. So the block should come to about 77 to 79 mW. Cell count, site density (at most 65%), timing, port budgets, insertion delay and drop keep the base targets. The outline is the base revision's, which the base scan netlist fixed at 51%, so that figure belongs to the base and is no target of ``cqm_lp``. The new flops bring its scan netlist to 53.4% of that outline, and its floorplan check holds it to 54%.
 
 A table in which every rule survives step A and uses addresses and ports reads all twelve macros in every cycle, so its power is that of release 1.1 plus the overhead of the new flops. The integration notes give it from our own power run on such a table.
 
@@ -327,14 +327,16 @@ The new paths are the step-A comparators into the alive masks and read requests,
 Verification
 ^^^^^^^^^^^^
 
-The bench and the generated cases are locked for this release and pass unchanged on the RTL and the netlists of ``cqm_lp``. ``make lp-cases`` shows that the copy's model gives the committed cases, and ``make lp-lint`` that the copy's RTL gives no lint warning that release 1.1 does not.
+The bench and the generated cases, locked for release 1.3, passed unchanged on the RTL and the netlists of ``cqm_lp``. Release 1.3.1 gives the bench each level's classification latency, as described under Verification, and adds LLC and Ethernet II frames against EtherType and DSAP rules in every bank and held-key slot, which step A's EtherType test needs. ``make lp-cases`` shows that the copy's model gives the committed cases, and ``make lp-lint`` that the copy's RTL gives no lint warning that release 1.1 does not.
 
-Because the bench was written for release 1.1, ``make lp-compare`` runs ``cqm_lp`` beside the release-1.1 RTL. Under the bench's stimulus and long random traffic with random tables (tables whose every rule survives step A, tables with invalid rows, and commits, invalidates and read-backs under traffic to rows 0 and 63 among others) and both resets, both designs must give the same classification results in the same order, each exactly three cycles later in ``cqm_lp``, and the same acknowledge for every command. The bench's timed pop sweeps meet the queue manager's collisions three cycles off their target in ``cqm_lp`` (finding 33), so the comparison repeats them with the delays moved by three. It fails on a copy whose commit writes all four macros in step A's slot (``make lp-compare-fault``), and its short form runs in CI. A mutant that survives in the new logic, or in unchanged logic that only those sweeps reached, is listed, since the bench cannot gain a test in this release.
+``make lp-compare`` runs ``cqm_lp`` beside the release-1.1 RTL. Under the bench's stimulus and long random traffic with random tables (tables whose every rule survives step A, tables with invalid rows, and commits, invalidates and read-backs under traffic to rows 0 and 63 among others) and both resets, both designs must give the same classification results in the same order, each exactly three cycles later in ``cqm_lp``, or six within the reach of a stall behind the policer, and the same acknowledge for every command. The replay moves ``cqm_lp``'s pops and release ready by three cycles, and the pop port, the release channel and the backlog bus must then follow release 1.1 exactly as late as the results in every run. A run with six-cycle results is replayed again with the pops moved by six from the first such result, so that the outputs within the stall's reach are judged too. What may differ by the interface specification (policing at a refill that falls in the three cycles) is listed as a span with its flow, and the order of the pops and releases of every other flow is still judged. The comparison fails on a copy whose commit writes all four macros in step A's slot, on one whose merge takes the primary flow late and on one that drops a result after a stall (``make lp-compare-fault``), and its short form runs in CI.
 
 Verification
 ------------
 
 The Python reference model in ``model/`` writes the expected results of directed and random cases into ``tests/cases/``. The self-checking testbench in ``tb/`` was written from this specification and the interface specification, not from the RTL. It has twelve runs, listed in the design review with the findings they cover. The workload run prints ``FIGURE frame_cycles``, the mean number of cycles between classification results over 80 passes after the first eight, counted where the results show at the ports: a queued frame raising its flow's backlog, or a release.
+
+The bench takes the level's classification latency from its design file, as the define ``CQM_CLASSIFY_CYCLES`` (71 cycles from a lone frame's last beat, 74 at ``cqm_lp``). The timed pops and waits of the cases carry the latency that they were written for, and the bench moves them by the difference, as it moves the pop schedules that meet frames still being sent. The queues run checks that every lone frame is queued exactly that latency plus 6 cycles of the policer and queue manager after its last beat, so a bench built for another latency than the design's fails.
 
 The bench runs at the core period that it is given and at the 20.0 ns control period, and every figure in it that depends on the ratio of the two is derived from them. The only such figures are the acknowledge bounds of the register port. The bench computes them from the crossing's stages by the rule that the interface specification gives (Register port): the window that a host may rely on, the narrower bound of a simulation, where no synchronizer resolves late, and the bound of a rule command, which waits for up to 69 more core cycles. Each run prints them. The generated cases hold three more figures that depend on the ratio, written for 8.70 ns: the acknowledge counts of the first access after a control reset (11 edges) and after a core reset (11 to 13), and each run's watchdog, which is about one and a half times the run's length in core cycles. The counts are exact at the bench's clock phase, and all three still hold at 7.40 ns, where register traffic takes up to 18% more core cycles.
 

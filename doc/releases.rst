@@ -1,6 +1,63 @@
 CQM release notes
 =================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 completes the bench for the two-step read of ``cqm_lp`` and signs off all four levels in one run. The RTL and the layouts are those of release 1.3, and the four DEFs keep their checksums: the rebuilt release-1.0 base, the release-1.1 peak-rate revision, the release-1.2 grade and the release-1.3 ``cqm_lp``.
+
+The bench takes each level's classification latency from its design file, as it takes the clock periods, and moves the timed pops and waits of the cases by the difference to the latency they were written for (71 cycles, 74 at ``cqm_lp``). Pops that meet frames still being sent start as much later. The queues run checks that a lone frame is queued exactly that latency plus 6 cycles after its last beat, and sign-off holds the figure per level (77 cycles, 80 at ``cqm_lp``). At ``cqm_lp`` the timed sweeps now meet the queue manager's collisions where the base meets them, and coverage is 100% of lines and branches. The match run gains LLC and Ethernet II frames against EtherType and DSAP rules in every bank and held-key slot, so that the LLC term of the EtherType and DSAP tests decides a match, and mutant 28 of ``cqm_lp``'s default draw is killed. Nothing that the bench asserted before was weakened.
+
+``make lp-compare`` now judges every bench run to its end. After a stall behind the policer the results are compared in order, each 3 or 6 cycles after release 1.1, and the pop port, release channel and backlog bus are compared in every run, at the results' lateness. A broken copy that drops a result after a stall joins ``make lp-compare-fault`` and the faults of sign-off.
+
+The figures below are from run 11 of ``runs/12_release_1_3_1.rst``: ``make signoff`` in one piece from a clean clone of commit ``f42ba33`` on an empty build folder, followed by ``make release`` over the four levels on its layouts. Release 1.3.1 is the commit that records both, and the commits after ``f42ba33`` change only documents, run records and a comment of the make file. The four levels give **SIGNOFF PASS**, every own check passes, and ``make release`` passes at all four, the record 23 of 23 at each. Timing, power and drop are those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup
+     - Hold
+     - Power
+     - Coverage
+     - Mutants, default draw
+     - Lone frame queued
+   * - ``cqm``
+     - +1.128 ns
+     - +0.079 ns
+     - 95.1 mW
+     - 100%, 100%
+     - 30, 20
+     - 77 cycles
+   * - ``cqm_peak``
+     - +0.962 ns
+     - +0.085 ns
+     - 95.8 mW
+     - 100%, 100%
+     - 30, 20
+     - 77 cycles
+   * - ``cqm_135``
+     - +0.350 ns
+     - +0.077 ns
+     - 112.5 mW
+     - 100%, 100%
+     - 30, 20
+     - 77 cycles
+   * - ``cqm_lp``
+     - +1.077 ns
+     - +0.086 ns
+     - 78.1 mW
+     - 100%, 100%
+     - 30, 20
+     - 80 cycles
+
+Open items of the release:
+
+- ``cqm_lp`` fills the base outline to 53.4% of its scan netlist, where the base revision, whose 51% fixed that outline, fills it to 50.7%. The two-step read adds 648 flops.
+- At seed 5, mutant 11 of ``cqm_lp`` stays undecided by sign-off's proof on a busy machine, which judged it equivalent in an earlier run.
+- A table whose every rule survives step A draws 97.6 mW at ``cqm_lp`` by our own run, not by sign-off.
+- Carried over: the cell counts over the estimates, the mutants of the seeded draws that no test can see, the peak-rate setup margin, and the assumed feed points and black-box SRAMs.
+
 Release 1.3
 -----------
 
