@@ -19,6 +19,7 @@ include eco/peak.mk
 include eco/release.mk
 include eco/grade_135.mk
 include eco/low_power.mk
+include eco/depth_2k.mk
 
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PARALLEL ?= 2

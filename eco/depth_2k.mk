@@ -1,0 +1,38 @@
+# The 2,048-descriptor derivative (level cqm_2k): the release-1.1 RTL and
+# model with eco/depth_2k.patch, and its own floorplan with
+# eco/depth_2k_layout.patch, in a copy of the committed tree in build/2k.
+# Its cases come from the copy's own model and are never committed.
+
+D2K_DIR := $(BUILD)/2k
+D2K_SRC := $(D2K_DIR)/src
+D2K_PATCH := eco/depth_2k.patch
+D2K_LAYOUT_PATCH := eco/depth_2k_layout.patch
+D2K_THREADS ?= 4
+
+.PHONY: 2k-src
+
+2k-src:
+	$(call patched_copy,$(D2K_SRC),$(D2K_PATCH),\
+	  { [ ! -s $(ROOT)/$(D2K_LAYOUT_PATCH) ] || patch -p1 -s --fuzz=0 --no-backup-if-mismatch < $(ROOT)/$(D2K_LAYOUT_PATCH); } && \
+	  PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --out tests/cases > /dev/null)
+
+D2K_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(D2K_PATCH) $(D2K_LAYOUT_PATCH)),-dirty)
+D2K_MAKE = $(MAKE) --no-print-directory -C $(D2K_SRC) BUILD=.. FLOW_THREADS=$(D2K_THREADS) BACKEND_THREADS=$(D2K_THREADS) \
+  LAYOUT_SOURCE=flow COMMIT=$(D2K_COMMIT)
+
+# the bench on the copy's RTL and cases, at the level's depth
+.PHONY: 2k-bench
+
+2k-bench: 2k-src
+	$(D2K_MAKE) bench BENCH_DIR=../bench BENCH_DESIGN=$(CURDIR)/designs/cqm_2k.json
+
+# the flow targets of the copy, each as 2k-TARGET
+D2K_FLOW := synth floorplan global-place place place-timing trial-route check-floorplan equiv \
+            cts global-route route final gds views check-lef timing-reports clock-report scan-sim xcheck \
+            power-sources
+D2K_FLOW_TARGETS := $(addprefix 2k-,$(D2K_FLOW))
+
+.PHONY: $(D2K_FLOW_TARGETS)
+
+$(D2K_FLOW_TARGETS): 2k-%: 2k-src
+	$(D2K_MAKE) $*
