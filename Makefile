@@ -20,6 +20,9 @@ include eco/release.mk
 include eco/grade_135.mk
 include eco/low_power.mk
 include eco/depth_2k.mk
+include eco/depth_2k_rtl.mk
+include eco/depth_2k_bench.mk
+include eco/depth_2k_compare.mk
 
 SIGNOFF_THREADS ?= 7
 SIGNOFF_PARALLEL ?= 2

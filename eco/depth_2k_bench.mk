@@ -1,0 +1,1 @@
+# derivative cqm_2k: bench targets
