@@ -4,28 +4,35 @@ BENCH_RUNS := workload parser match policer queues limits release registers comm
 BENCH_DIR ?= build/bench
 BENCH_PERIOD_NS ?= 8.70
 
-# the level's bench defines (its classification latency) from its design file
+# The level's bench defines (classification latency, depth) and macros from its
+# design file. BENCH_OVERRIDE replaces defines of the same name, so that a bench
+# can be built for another level than the RTL's.
 BENCH_DESIGN ?= designs/cqm.json
-BENCH_DEFINES = $(shell python3 -c 'import json, sys; print(" ".join("+define+" + d for d in json.load(open(sys.argv[1]))["bench"]["defines"]))' $(BENCH_DESIGN))
+BENCH_OVERRIDE ?=
+BENCH_DEFINES = $(shell python3 -c 'import json, sys; defines = dict(d.partition("=")[::2] for d in json.load(open(sys.argv[1]))["bench"]["defines"] + sys.argv[2:]); print(" ".join("+define+%s=%s" % item for item in defines.items()))' $(BENCH_DESIGN) $(BENCH_OVERRIDE))
+BENCH_MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(BENCH_DESIGN))
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-BENCH_MODELS := \
+BENCH_MODELS = \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(addprefix $(SRAM_MODELS)/,$(addsuffix .v,$(BENCH_MACROS))) \
   tb/sg13g2_slgcp_1.v
 BENCH_RTL := rtl/cqm_pkg.sv $(filter-out rtl/cqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB := tb/cqm_tb.sv $(wildcard tb/*.svh)
+
+# files of an analysis build beside the bench, with their defines
+BENCH_EXTRA ?=
+BENCH_EXTRA_DEFINES ?=
 
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_DIR)/cqm_tb_sim
 
-$(BENCH_DIR)/cqm_tb_sim: $(BENCH_RTL) $(BENCH_TB) tb/sg13g2_slgcp_1.v $(BENCH_DESIGN)
+$(BENCH_DIR)/cqm_tb_sim: $(BENCH_RTL) $(BENCH_TB) $(BENCH_EXTRA) tb/sg13g2_slgcp_1.v $(BENCH_DESIGN)
 	@test -n "$(BENCH_DEFINES)" || { echo "no bench defines in $(BENCH_DESIGN)"; exit 1; }
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  +define+FUNCTIONAL $(BENCH_DEFINES) --top-module cqm_tb -Itb --Mdir $(BENCH_DIR) -o cqm_tb_sim \
-	  $(BENCH_MODELS) $(BENCH_RTL) tb/cqm_tb.sv > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
+	  +define+FUNCTIONAL $(BENCH_DEFINES) $(BENCH_EXTRA_DEFINES) --top-module cqm_tb -Itb --Mdir $(BENCH_DIR) -o cqm_tb_sim \
+	  $(BENCH_MODELS) $(BENCH_RTL) tb/cqm_tb.sv $(BENCH_EXTRA) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
 
 # every run must end with BENCH PASS; the simulator's own closing lines start with "- "
 bench: $(BENCH_DIR)/cqm_tb_sim

@@ -13,6 +13,13 @@ module cqm_tb;
   // file gives as it gives the clock periods. Timed pops and waits of the cases are moved by the
   // difference to the latency they were written for.
   localparam int CLASSIFY_CYCLES = `CQM_CLASSIFY_CYCLES;
+
+  // Descriptors of the level's queue manager, also from its design file. The released levels'
+  // files give none, and hold 1,024. The queue page's fields and reset values follow from it.
+`ifndef CQM_DESCRIPTORS
+`define CQM_DESCRIPTORS 1024
+`endif
+  localparam int DESCRIPTORS = `CQM_DESCRIPTORS;
   string test_name = "workload";
 
   logic core_clk = 1'b0;
@@ -82,7 +89,7 @@ module cqm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("error_limit=%d", error_limit));
-    $display("%s: classification latency %0d cycles", test_name, CLASSIFY_CYCLES);
+    $display("%s: classification latency %0d cycles, %0d descriptors", test_name, CLASSIFY_CYCLES, DESCRIPTORS);
     fork
       forever begin
         #(core_period / 2.0);
@@ -140,6 +147,8 @@ module cqm_tb;
       $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
     end else begin
       $display("%s: %0d core cycles, %0d frames, %0d pops, %0d releases", test_name, cycle, frames_seen, pops_answered, releases_seen);
+      $display("%s: %0d queue page reads judged against the frames held, %0d release causes against the queues", test_name,
+               queue_reads_judged, causes_judged);
       $display("BENCH PASS");
     end
     $finish;

@@ -8,6 +8,12 @@ localparam int FRAME_RELEASED = 4;
 localparam int FRAME_LOST = 5;
 
 localparam logic [19:0] BACKLOG_MAX = 20'hFFFFF;
+
+// queue page fields at the level's depth: counts from 0 to DESCRIPTORS, and a backlog of at most
+// DESCRIPTORS frames of 2,047 bytes
+localparam int COUNT_BITS = $clog2(DESCRIPTORS) + 1;
+localparam longint BACKLOG_LIMIT = longint'(DESCRIPTORS) * 2047;
+
 localparam int POP_TIMEOUT = 48;
 localparam int DESC_PER_PASS = 4;
 localparam int RELEASE_FIFO = 4;
@@ -64,6 +70,25 @@ bit ambiguous [16];
 int outstanding [16];
 int last_pop_frame [16];
 int last_release_frame = -1;
+
+// Frames returned by pops, in all and per flow, and their counts at each frame's last beat. They
+// bound what the queue manager held when it decided a frame.
+int pops_returned = 0;
+int flow_pops_returned [16] = '{default: 0};
+int pops_at_beat [MAX_FRAMES];
+int flow_pops_at_beat [MAX_FRAMES];
+
+// arrivals, pops, responses, releases and core resets so far: an access with none in its span saw
+// the queue manager standing still
+int queue_events = 0;
+int causes_judged = 0;
+
+// REG_QLIMIT as the host wrote it, DESCRIPTORS after a core reset; unknown while a write to it is in
+// flight or after one that a reset cut short. qlimit_cycle is when the value last changed.
+logic [COUNT_BITS-1:0] qlimit_shadow [16] = '{default: COUNT_BITS'(DESCRIPTORS)};
+bit qlimit_known [16] = '{default: 1'b1};
+bit qlimit_busy [16] = '{default: 1'b0};
+longint unsigned qlimit_cycle [16] = '{default: 0};
 
 // pops waiting for their response
 pop_wait_t pop_waiting [$];
@@ -257,6 +282,7 @@ task automatic frame_arrived(int k);
   arrival_flows[k] = mask;
   frame_state[k] = FRAME_SENDING;
   frames_seen++;
+  queue_events++;
   if (accepts_count < MAX_RESULTS) begin
     accept_cycle[accepts_count] = cycle;
     accepts_count++;
@@ -393,6 +419,7 @@ task automatic monitor_pop_accept(input int visible_before [16]);
     flow_accept_cycle[f] = cycle;
     pop_waiting.push_back(w);
     outstanding[pop_req_flow]++;
+    queue_events++;
     if (accepted_pops == 0) begin
       first_accept_cycle = cycle;
     end
@@ -455,6 +482,11 @@ task automatic monitor_pop_response();
   f = int'(w.request.flow);
   outstanding[f]--;
   pops_answered++;
+  queue_events++;
+  if (pop_rsp_empty === 1'b0) begin
+    pops_returned++;
+    flow_pops_returned[f]++;
+  end
   if (pop_rsp_empty === 1'b1) begin
     empty_answers[f]++;
   end
@@ -587,6 +619,7 @@ task automatic monitor_release();
   end
 
   releases_seen++;
+  queue_events++;
   if (burst_size != 0 && burst_taken < burst_size) begin
     burst_cycle[burst_taken] = cycle;
     burst_taken++;
@@ -601,10 +634,55 @@ task automatic monitor_release();
   if (pop_rel_cause == 2'd3 || !fate[int'(pop_rel_cause) + 1]) begin
     fail($sformatf("frame %0d (handle 0x%08h) released with cause %0d, expected fate 0x%0h", k, pop_rel_handle, pop_rel_cause, fate));
   end
+  check_release_cause(k, pop_rel_cause);
   if (k <= last_release_frame) begin
     fail($sformatf("frame %0d released after frame %0d", k, last_release_frame));
   end
   last_release_frame = k;
+endtask
+
+// Frames that may hold a descriptor: sent, neither popped nor released, and queued by one of their
+// fates. With flow f given, only those that may be of that flow.
+function automatic int frames_held(int skip, int f);
+  int held = 0;
+  logic [3:0] fate;
+  for (int j = 0; j < frame_count; j++) begin
+    fate = frame_fate(j);
+    if (j != skip && frame_state[j] == FRAME_SENT && fate[0] && (f < 0 || arrival_flows[j][f])) begin
+      held++;
+    end
+  end
+  return held;
+endfunction
+
+// A frame released for want of a descriptor met all DESCRIPTORS in use at its decision, and one
+// released at its queue limit met its flow holding REG_QLIMIT frames. The frames still held and
+// those popped since the frame's last beat are an upper bound of what was held then.
+task automatic check_release_cause(int k, logic [1:0] cause);
+  int f;
+  int held;
+  if (cause == CAUSE_NO_DESCRIPTOR) begin
+    causes_judged++;
+    held = frames_held(k, -1) + pops_returned - pops_at_beat[k];
+    if (held < DESCRIPTORS) begin
+      fail($sformatf("frame %0d (handle 0x%08h) released for want of a descriptor, but at most %0d of %0d were in use",
+                     k, frame_handle(k), held, DESCRIPTORS));
+    end
+    return;
+  end
+  if (cause != CAUSE_QUEUE_LIMIT || !one_hot(arrival_flows[k])) begin
+    return;
+  end
+  f = flow_of(arrival_flows[k]);
+  if (!qlimit_known[f] || qlimit_busy[f] || qlimit_cycle[f] >= last_beat_cycle[k]) begin
+    return;
+  end
+  causes_judged++;
+  held = frames_held(k, f) + flow_pops_returned[f] - flow_pops_at_beat[k];
+  if (held < int'(qlimit_shadow[f])) begin
+    fail($sformatf("frame %0d (handle 0x%08h) released at the queue limit of flow %0d, %0d, but the flow held at most %0d",
+                   k, frame_handle(k), f, qlimit_shadow[f], held));
+  end
 endtask
 
 // headers held up for longer than the limit mean that classification has stopped

@@ -65,6 +65,6 @@ localparam int POP_QUIET = 5;    // nothing else in flight but pops of the same 
 
 // sizes
 localparam int MAX_SCRIPT = 16384;
-localparam int MAX_FRAMES = 8192;
+localparam int MAX_FRAMES = 16384;
 localparam int MAX_POPS = 16384;
 localparam int MAX_RESULTS = 8192;

@@ -14,6 +14,7 @@ localparam int COMMAND_WAIT_CYCLES = 69;
 localparam int SETTLE_CYCLES = 17;
 
 logic [11:0] host_addr = 12'd0;
+logic [31:0] host_wdata = 32'd0;
 longint unsigned host_start = 0;
 longint unsigned host_end = 0;
 longint unsigned write_start = 0;
@@ -43,8 +44,10 @@ task automatic reg_start(input bit we, input logic [11:0] addr, input logic [31:
   reg_wdata = wdata;
   host_we = we;
   host_addr = addr;
+  host_wdata = wdata;
   host_start = cycle;
   acked_before_reset = 1'b0;
+  queue_page_start();
 endtask
 
 task automatic reg_finish(output logic [31:0] rdata);
@@ -70,6 +73,7 @@ task automatic reg_finish(output logic [31:0] rdata);
     write_end = host_end;
   end
   check_ack_time();
+  queue_page_finish(rdata);
 endtask
 
 // Control edge, counted from the request's rise, at which the host first sees an acknowledge
@@ -121,6 +125,119 @@ endtask
 task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
   reg_start(we, addr, wdata);
   reg_finish(rdata);
+endtask
+
+// The queue page against the level's depth. Every read must fit its field, and REG_QLIMIT must read
+// what was written or its reset value. While the queue manager stands still through a read, which
+// the frames, pops and releases seen by the bench tell, the free count, frame counts and backlogs
+// must be those of the frames held. A read that a reset overlaps may see either side of it.
+localparam int QUIET_CYCLES = 3 * 64 + CLASSIFY_CYCLES;
+
+int resets_seen = 0;
+int start_resets = 0;
+int start_events = 0;
+bit start_quiet = 1'b0;
+int held_total = 0;
+int queue_reads_judged = 0;
+int held_count [16];
+longint held_bytes [16];
+bit held_open [16];
+
+function automatic bit queue_limit_address(input logic [11:0] addr);
+  return addr[11:4] == REG_QLIMIT[11:4];
+endfunction
+
+// headers taken long enough ago for their passes and decisions, no pop in flight, releases all taken
+function automatic bit queues_quiet();
+  return core_rst_n === 1'b1 && header_source_idle() && pop_source_idle() && release_mode == 1
+      && pop_rel_valid === 1'b0 && (!headers_since_reset || cycle >= last_header_cycle + QUIET_CYCLES);
+endfunction
+
+task automatic queue_page_start();
+  start_quiet = queues_quiet();
+  start_events = queue_events;
+  start_resets = resets_seen;
+  if (host_we && queue_limit_address(host_addr)) begin
+    qlimit_known[host_addr[3:0]] = 1'b0;
+    qlimit_busy[host_addr[3:0]] = 1'b1;
+  end
+endtask
+
+// frames held per flow; a flow is open when a held frame may be of it or of another
+task automatic count_held();
+  logic [3:0] fate;
+  held_total = 0;
+  for (int f = 0; f < 16; f++) begin
+    held_count[f] = 0;
+    held_bytes[f] = 0;
+    held_open[f] = 1'b0;
+  end
+  for (int k = 0; k < frame_count; k++) begin
+    fate = frame_fate(k);
+    if (frame_state[k] != FRAME_SENT || !fate[0]) begin
+      continue;
+    end
+    held_total++;
+    if (one_hot(arrival_flows[k])) begin
+      held_count[flow_of(arrival_flows[k])]++;
+      held_bytes[flow_of(arrival_flows[k])] += longint'(frame_length(k));
+    end else begin
+      for (int f = 0; f < 16; f++) begin
+        held_open[f] |= arrival_flows[k][f];
+      end
+    end
+  end
+endtask
+
+task automatic queue_page_finish(input logic [31:0] data);
+  int f;
+  bit settled;
+  f = int'(host_addr[3:0]);
+  settled = start_resets == resets_seen;
+  if (host_we) begin
+    if (queue_limit_address(host_addr)) begin
+      qlimit_busy[f] = 1'b0;
+      if (settled) begin
+        qlimit_shadow[f] = host_wdata[COUNT_BITS-1:0];
+        qlimit_known[f] = 1'b1;
+        qlimit_cycle[f] = cycle;
+      end
+    end
+    return;
+  end
+  if (host_addr[11:6] != REG_FREE_COUNT[11:6]) begin
+    return;
+  end
+
+  // fields
+  if (host_addr[5:4] == REG_BACKLOG[5:4] && longint'(data) > BACKLOG_LIMIT) begin
+    fail($sformatf("read 0x%03h: 0x%08h, more than %0d descriptors of 2,047 bytes hold", host_addr, data, DESCRIPTORS));
+  end else if (host_addr[5:4] == REG_QLIMIT[5:4] && data >= 32'(1) << COUNT_BITS) begin
+    fail($sformatf("read 0x%03h: 0x%08h, wider than the %0d bits of a limit at %0d descriptors", host_addr, data, COUNT_BITS, DESCRIPTORS));
+  end else if ((host_addr == REG_FREE_COUNT || host_addr[5:4] == REG_QCOUNT[5:4]) && data > 32'(DESCRIPTORS)) begin
+    fail($sformatf("read 0x%03h: %0d, more than the %0d descriptors", host_addr, data, DESCRIPTORS));
+  end
+  if (!settled) begin
+    return;
+  end
+  if (queue_limit_address(host_addr) && qlimit_known[f] && data !== 32'(qlimit_shadow[f])) begin
+    fail($sformatf("read 0x%03h: %0d, but the limit of flow %0d is %0d", host_addr, data, f, qlimit_shadow[f]));
+  end
+
+  // counts while the queue manager stood still
+  if (!start_quiet || queue_events != start_events || !queues_quiet()) begin
+    return;
+  end
+  count_held();
+  queue_reads_judged++;
+  if (host_addr == REG_FREE_COUNT && data !== 32'(DESCRIPTORS - held_total)) begin
+    fail($sformatf("read 0x%03h: free count %0d, expected %0d of %0d descriptors with %0d frames held",
+                   host_addr, data, DESCRIPTORS - held_total, DESCRIPTORS, held_total));
+  end else if (host_addr[5:4] == REG_QCOUNT[5:4] && !held_open[f] && data !== 32'(held_count[f])) begin
+    fail($sformatf("read 0x%03h: flow %0d holds %0d frames, expected %0d", host_addr, f, data, held_count[f]));
+  end else if (host_addr[5:4] == REG_BACKLOG[5:4] && !held_open[f] && longint'(data) != held_bytes[f]) begin
+    fail($sformatf("read 0x%03h: flow %0d holds %0d bytes, expected %0d", host_addr, f, data, held_bytes[f]));
+  end
 endtask
 
 // rule commands, for the throughput figure with rule traffic
@@ -196,6 +313,14 @@ task automatic core_reset_assert();
   access_exempt = 1'b1;
   core_rst_n = 1'b0;
   scoreboard_core_reset();
+  resets_seen++;
+  queue_events++;
+  headers_since_reset = 1'b0;
+  for (int f = 0; f < 16; f++) begin
+    qlimit_shadow[f] = COUNT_BITS'(DESCRIPTORS);
+    qlimit_known[f] = !qlimit_busy[f];
+    qlimit_cycle[f] = cycle;
+  end
 endtask
 
 task automatic core_reset_release(input int header_cycles, input int pop_cycles);
@@ -239,6 +364,14 @@ task automatic ctl_reset_assert();
   ctl_rst_n = 1'b0;
   reg_req = 1'b0;
   access_exempt = 1'b1;
+  // a write cut short here may still be done by the core
+  resets_seen++;
+  for (int f = 0; f < 16; f++) begin
+    if (qlimit_busy[f]) begin
+      qlimit_busy[f] = 1'b0;
+      qlimit_known[f] = 1'b0;
+    end
+  end
 endtask
 
 task automatic ctl_reset_release();

@@ -12,6 +12,10 @@ int frames_done = 0;
 int last_beat_frame = -1;
 int last_beat_index = -1;
 
+// the last beat taken, and whether one was taken since the last core reset
+longint unsigned last_header_cycle = 0;
+bit headers_since_reset = 1'b0;
+
 task automatic header_idle();
   logic [63:0] junk;
   junk = noise();
@@ -59,10 +63,14 @@ task automatic header_source_step();
     end
     last_beat_frame = source_frame;
     last_beat_index = source_beat;
+    last_header_cycle = cycle;
+    headers_since_reset = 1'b1;
     source_presenting = 1'b0;
     source_beat++;
     if (source_beat == frame_beats(source_frame)) begin
       last_beat_cycle[source_frame] = cycle;
+      pops_at_beat[source_frame] = pops_returned;
+      flow_pops_at_beat[source_frame] = one_hot(arrival_flows[source_frame]) ? flow_pops_returned[flow_of(arrival_flows[source_frame])] : 0;
       frame_state[source_frame] = FRAME_SENT;
       source_frame++;
       frames_done = source_frame;
