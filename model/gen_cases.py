@@ -143,6 +143,19 @@ TAIL_DELAYS = range(TIMED_POP_DELAY + 1, TIMED_POP_DELAY + 5)
 # pops of one flow requested in every cycle
 ONE_FLOW_POPS = 48
 
+# The depth comes from the model. The released levels hold 1,024 descriptors and their cases are
+# fixed. A deeper queue manager gets the cases that only it has, in the same runs, and each frame
+# that they add gives its run 30 more watchdog cycles. Counts and REG_QLIMIT hold 0 to DESCRIPTORS,
+# and the exact backlog up to DESCRIPTORS frames of 2,047 bytes.
+BASE_DESCRIPTORS = 1024
+DEEPER = cm.DESCRIPTORS > BASE_DESCRIPTORS
+DEEPER_FRAME_CYCLES = 30
+COUNT_MASK = 2 * cm.DESCRIPTORS - 1
+BACKLOG_BITS = (cm.DESCRIPTORS * 2047).bit_length()
+
+# frames held before the core reset that cuts a fill short, more than the base revision can hold
+CUT_FILL_FRAMES = BASE_DESCRIPTORS + 476
+
 
 # frames that each counter must count, queued and released, so that its bit 7 is set
 COUNTER_FRAMES = 128
@@ -1177,7 +1190,7 @@ def run_policer(folder):
     case.send()
     case.settle()
     case.read(cm.REG_TOKENS + 6)
-    case.write(cm.REG_QLIMIT + 6, 1024)
+    case.write(cm.REG_QLIMIT + 6, cm.QLIMIT_RESET)
     flow_frame(case, 6, 953)
     case.send()
     case.settle()
@@ -1333,7 +1346,7 @@ READ_WRITE = [(cm.REG_CONFIG, 0xF), (cm.REG_POLICE_EN, 0xFFFF)]
 READ_WRITE += [(cm.REG_STAGE + w, MASK32) for w in range(8)]
 READ_WRITE += [(cm.REG_RATE + flow, 0xFFFF) for flow in range(cm.FLOWS)]
 READ_WRITE += [(cm.REG_BURST + flow, 0xFFFF) for flow in range(cm.FLOWS)]
-READ_WRITE += [(cm.REG_QLIMIT + flow, 0x7FF) for flow in range(cm.FLOWS)]
+READ_WRITE += [(cm.REG_QLIMIT + flow, COUNT_MASK) for flow in range(cm.FLOWS)]
 
 
 def run_registers(folder):
@@ -1565,8 +1578,8 @@ def run_commits(folder):
 
 
 def run_limits(folder):
-    """Queue limits, backlog saturation and all 1,024 descriptors in use."""
-    case = Case("limits", 606, 185000)
+    """Queue limits, backlog saturation and every descriptor in use."""
+    case = Case("limits", 606, 185000 + DEEPER_FRAME_CYCLES * 6 * (cm.DESCRIPTORS - BASE_DESCRIPTORS))
     rng = case.rng
 
     def frames(count, length=None):
@@ -1585,7 +1598,7 @@ def run_limits(folder):
     case.pop(8, **POP_TIMING)
     frames(2)
     case.read_counters([8])
-    for limit in (0, 1, 2047):
+    for limit in (0, 1, COUNT_MASK):
         case.write(cm.REG_QLIMIT + 8, limit)
         frames(2)
         case.read(cm.REG_QCOUNT + 8)
@@ -1593,19 +1606,21 @@ def run_limits(folder):
     case.read_counters([8])
     case.note()
 
-    # backlog past 2^20 - 1 bytes on flow 6
+    # Backlog of flow 6 just below and past 2^20 - 1 bytes, where the bus saturates, and then past
+    # each higher power of two up to the top bit of the count inside, which REG_BACKLOG reads
     case.write(cm.REG_CONFIG, 6)
-    frames(512, 2047)
-    case.read(cm.REG_BACKLOG + 6)
-    case.op(OP_CHECK_BKLG, 6, case.model.backlog_port(6))
-    frames(2, 2047)
-    case.read(cm.REG_BACKLOG + 6)
-    case.op(OP_CHECK_BKLG, 6, case.model.backlog_port(6))
+    for bit in range(20, BACKLOG_BITS):
+        frames((1 << bit) // 2047 - len(case.model.queues[6]), 2047)
+        case.read(cm.REG_BACKLOG + 6)
+        case.op(OP_CHECK_BKLG, 6, case.model.backlog_port(6))
+        frames(2, 2047)
+        case.read(cm.REG_BACKLOG + 6)
+        case.op(OP_CHECK_BKLG, 6, case.model.backlog_port(6))
     case.note()
 
     # the last free descriptors go to flow 7, then frames are released with cause 1
     case.write(cm.REG_CONFIG, 7)
-    frames(cm.DESCRIPTORS - 514)
+    frames(cm.DESCRIPTORS - len(case.model.queues[6]))
     case.read(cm.REG_FREE_COUNT)
     frames(2)
     case.write(cm.REG_CONFIG, 9)
@@ -1681,9 +1696,41 @@ def run_limits(folder):
     for flow in range(cm.FLOWS):
         case.write(cm.REG_QLIMIT + flow, cm.QLIMIT_RESET)
     case.read_counters()
+    if DEEPER:
+        case.note()
+        fill_and_reuse(case)
     case.end()
     case.save(folder)
     return case
+
+
+def fill_and_reuse(case):
+    """Every descriptor of a deeper queue manager used twice from a core reset, on all flows.
+
+    The first fill takes every index from the high-water marks. The enqueues take the banks in
+    turn, so the second frame gets the first index of bank 1 and the last two get the last index of
+    each bank. The frame after them is released with cause 1. A drain of every flow returns the
+    descriptors to the free caches, which spill onto the free lists, and the second fill takes them
+    back through the caches and the refills. The indices above the base's range of each bank come
+    back only that way. Every pop must return its frame, and the counts are read after each step.
+    """
+    case.core_reset()
+    install_flow_rules(case)
+    for _ in range(2):
+        flows = [n % cm.FLOWS for n in range(cm.DESCRIPTORS)]
+        case.rng.shuffle(flows)
+        for flow in flows:
+            flow_frame(case, flow)
+        case.send()
+        case.settle()
+        case.read_counters()
+        outcome = flow_frame(case, case.rng.randrange(cm.FLOWS))
+        assert outcome.causes == (cm.CAUSE_NO_DESCRIPTOR,)
+        case.send()
+        case.settle()
+        case.read_counters()
+        case.drain()
+        case.read_counters()
 
 
 def run_release(folder):
@@ -1879,7 +1926,7 @@ def core_reset_round(case, delay, index, old_word, new_word):
 
 def run_core_reset(folder):
     """Core resets in mid-traffic: during a waiting commit, mid-header and while idle."""
-    case = Case("core_reset", 919, 64000)
+    case = Case("core_reset", 919, 64000 + DEEPER * DEEPER_FRAME_CYCLES * (CUT_FILL_FRAMES + cm.DESCRIPTORS))
     rng = case.rng
     install_flow_rules(case, range(15))
     case.write(cm.REG_CONFIG, 15)
@@ -1985,9 +2032,42 @@ def run_core_reset(folder):
         case.pop(0, stale=(first["handle"], first["length"]))
         case.drain()
         case.read_counters([0, 1])
+    if DEEPER:
+        case.note()
+        cut_fill(case)
     case.end()
     case.save(folder)
     return case
+
+
+def cut_fill(case):
+    """A core reset part way through a fill of a deeper queue manager, beyond the base's depth.
+
+    The reset comes during the header after CUT_FILL_FRAMES frames of all flows. Afterwards every
+    frame count reads 0 and every limit and the free count read DESCRIPTORS. A count that took the
+    limit's reset value would release every later frame at the limit. Every descriptor is then
+    filled again, the frame after them is released with cause 1, and all are drained.
+    """
+    case.core_reset()
+    install_flow_rules(case)
+    for n in range(CUT_FILL_FRAMES):
+        flow_frame(case, n % cm.FLOWS)
+    cut = len(case.frames)
+    case.frame(received(ip_frame(1, flow_address(2), 17, 1, 2), 64, case.rng), dropped=True)
+    case.op(OP_SEND, 0, cut + 1)
+    case.op(OP_WAIT_BEAT, 0, cut, 3)
+    case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES)
+    for address in listed_registers():
+        case.read(address)
+    install_flow_rules(case)
+    for n in range(cm.DESCRIPTORS + 1):
+        outcome = flow_frame(case, n % cm.FLOWS)
+    assert outcome.causes == (cm.CAUSE_NO_DESCRIPTOR,)
+    case.send()
+    case.settle()
+    case.read_counters()
+    case.drain()
+    case.read_counters()
 
 
 def stale_frame(case):
@@ -2110,14 +2190,26 @@ def pops_meet_decision(case, flow, delays, sink=None):
         case.pop(flow, **POP_TIMING)
 
 
-def queue_every_descriptor(case, rng):
-    """Queue one frame on every descriptor and drain them all."""
+def queue_every_descriptor(case, rng, past_limit=False):
+    """Queue one frame on every descriptor and drain them all.
+
+    Past the limit, one more frame comes while the flow holds REG_QLIMIT frames and no descriptor
+    is free. The limit is checked first, so it is released with cause 2.
+    """
     case.write(cm.REG_CONFIG, 14)
     for _ in range(cm.DESCRIPTORS):
         case.frame(received(ethernet(0x88B5, bytes(48)), 8, rng))
     case.send()
     case.settle()
     case.read(cm.REG_FREE_COUNT)
+    if past_limit:
+        outcome = case.frame(received(ethernet(0x88B5, bytes(48)), 8, rng))
+        assert outcome.causes == (cm.CAUSE_QUEUE_LIMIT,)
+        case.send()
+        case.settle()
+        for address in (cm.REG_QLIMIT, cm.REG_QCOUNT, cm.REG_DISCARDED, cm.REG_ACCEPTED):
+            case.read(address + 14)
+        case.read(cm.REG_FREE_COUNT)
     case.drain()
 
 
@@ -2159,7 +2251,7 @@ def fill_free_cache(case, macro, pair, spare, filler, blocked):
 
 def run_queues(folder):
     """Pop timing and rates, and the queue manager's collisions between pops, enqueues and writes."""
-    case = Case("queues", 1010, 250000)
+    case = Case("queues", 1010, 250000 + DEEPER_FRAME_CYCLES * 2 * (cm.DESCRIPTORS - BASE_DESCRIPTORS))
     rng = case.rng
     install_flow_rules(case)
 
@@ -2271,7 +2363,7 @@ def run_queues(folder):
         while case.model.queues[10]:
             case.model.pop(10)
     case.op(OP_CHECK_COUNTED, 0, 2)
-    case.write(cm.REG_QLIMIT + 10, 1024)
+    case.write(cm.REG_QLIMIT + 10, cm.QLIMIT_RESET)
     case.unknown.update((cm.REG_ACCEPTED + 10, cm.REG_DISCARDED + 10))
     case.note()
 
@@ -2341,7 +2433,7 @@ def run_queues(folder):
     fill_free_cache(case, 1, first_pair, spare, filler, blocked)
     fill_free_cache(case, 0, second_pair, spare, filler, blocked)
     case.drain()
-    queue_every_descriptor(case, rng)
+    queue_every_descriptor(case, rng, past_limit=DEEPER)
     case.read_counters()
     case.note()
 
