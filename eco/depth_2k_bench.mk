@@ -60,6 +60,7 @@ D2K_FAULT_DIR := $(D2K_DIR)/faults
 # limits run must use every index of both banks and take the upper half of
 # each bank back through the free list at least once.
 D2K_INDEX_RUNS := limits queues core_reset
+D2K_INDEX_FULL_RUN := limits
 D2K_INDEX_DIR := $(D2K_DIR)/bench_indices
 D2K_BANK_WORDS := 1024
 
@@ -72,6 +73,6 @@ D2K_BANK_WORDS := 1024
 	  grep -q '^BENCH PASS' $(D2K_INDEX_DIR)/$$run.log || { echo "$$run: the run failed ($(D2K_INDEX_DIR)/$$run.log)"; status=1; }; \
 	  echo "$$run:"; grep '^INDICES' $(D2K_INDEX_DIR)/$$run.log | sed 's/^INDICES /  /'; \
 	done; \
-	full=$$(grep '^INDICES' $(D2K_INDEX_DIR)/limits.log | grep -c "words $(D2K_BANK_WORDS), used $(D2K_BANK_WORDS),.*($$(( $(D2K_BANK_WORDS) / 2 )) of the upper half)"); \
-	if [ $$status = 0 ] && [ $$full = 2 ]; then echo "INDICES PASS: the limits run uses every index and reuses each upper half through the free list"; \
-	else echo "INDICES FAIL: $$full of 2 banks fully reached in the limits run"; exit 1; fi
+	full=$$(grep '^INDICES' $(D2K_INDEX_DIR)/$(D2K_INDEX_FULL_RUN).log | grep -c "words $(D2K_BANK_WORDS), used $(D2K_BANK_WORDS),.*($$(( $(D2K_BANK_WORDS) / 2 )) of the upper half)"); \
+	if [ $$status = 0 ] && [ $$full = 2 ]; then echo "INDICES PASS: the $(D2K_INDEX_FULL_RUN) run uses every index and reuses each upper half through the free list"; \
+	else echo "INDICES FAIL: $$full of 2 banks fully reached in the $(D2K_INDEX_FULL_RUN) run"; exit 1; fi
