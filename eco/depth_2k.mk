@@ -1,18 +1,23 @@
 # The 2,048-descriptor derivative (level cqm_2k): the release-1.1 RTL and
 # model with eco/depth_2k.patch, and its own floorplan with
 # eco/depth_2k_layout.patch, in a copy of the committed tree in build/2k.
-# Its cases come from the copy's own model and are never committed.
+# The 1024x64 queue macro takes the place of the 512x64 wherever the flow,
+# the scripts and the bench name it. Its cases come from the copy's own
+# model and are never committed.
 
 D2K_DIR := $(BUILD)/2k
 D2K_SRC := $(D2K_DIR)/src
 D2K_PATCH := eco/depth_2k.patch
 D2K_LAYOUT_PATCH := eco/depth_2k_layout.patch
 D2K_THREADS ?= 4
+D2K_BASE_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+D2K_QUEUE_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 .PHONY: 2k-src
 
 2k-src:
 	$(call patched_copy,$(D2K_SRC),$(D2K_PATCH),\
+	  grep -rl --null $(D2K_BASE_MACRO) flow scripts tools tb | xargs -0 sed -i 's/$(D2K_BASE_MACRO)/$(D2K_QUEUE_MACRO)/g' && \
 	  { [ ! -s $(ROOT)/$(D2K_LAYOUT_PATCH) ] || patch -p1 -s --fuzz=0 --no-backup-if-mismatch < $(ROOT)/$(D2K_LAYOUT_PATCH); } && \
 	  PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --out tests/cases > /dev/null)
 
