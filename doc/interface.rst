@@ -140,7 +140,7 @@ The base revision is made in two speed grades, which differ only in the core clo
      - Backlog bus
      - Register port
    * - 115 MHz
-     - ``cqm``, ``cqm_peak``, ``cqm_lp``
+     - ``cqm``, ``cqm_peak``, ``cqm_lp``, ``cqm_2k``
      - 8.70 ns
      - 4.35 ns
      - 3.05 ns
@@ -317,7 +317,7 @@ Addresses are word addresses. An address not listed reads zero and ignores write
      - ``REG_ID``
      - RO
      - 0x43514D11
-     - Block code and revision, see below. The peak-rate revision reads 0x43514D12.
+     - Block code and revision, see below. The peak-rate revision reads 0x43514D12, and ``cqm_2k`` reads 0x43514D13.
    * - 0x001
      - ``REG_CONFIG``
      - RW
@@ -419,7 +419,7 @@ Revision
      - 0 for release 1.0, 1 for release 1.1 (release offer held until taken)
    * - 3:0
      - Layout revision
-     - 1 for the base revision, 2 for the peak-rate revision
+     - 1 for the base revision, 2 for the peak-rate revision, 3 for the 2,048-descriptor derivative
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +440,11 @@ Revision
    * - 1.3, two-step rule read
      - 0x43514D11
      - not made
+   * - 1.4, 2,048 descriptors
+     - 0x43514D13
+     - not made
 
-The metal revision tells release 1.1, whose release port holds its offer as described above, from release 1.0, which offered each released handle for one cycle only. The layout revision tells whether the peak-rate registers exist. The 135 MHz grade is the base revision of release 1.1 at a faster clock, and release 1.3 is that revision with a longer classification latency. Both read as the base revision of release 1.1.
+The metal revision tells release 1.1, whose release port holds its offer as described above, from release 1.0, which offered each released handle for one cycle only. The layout revision tells whether the peak-rate registers exist. The 135 MHz grade is the base revision of release 1.1 at a faster clock, and release 1.3 is that revision with a longer classification latency. Both read as the base revision of release 1.1. Release 1.4 has other register widths and reset values (see the 2,048-descriptor derivative below), so it reads differently.
 
 Rule commands
 ~~~~~~~~~~~~~
@@ -505,3 +508,127 @@ Where requests meet
      - The earlier row, which is the lower index, wins.
    * - Release channel held off
      - Releases wait in order. Back-pressure reaches ``hdr_tready``. Pops continue.
+
+The 2,048-descriptor derivative
+-------------------------------
+
+Level ``cqm_2k`` is the base revision of release 1.1 with 2,048 descriptors in place of 1,024, for a chip variant whose longer request-grant cycle keeps about twice as many frames in flight. It runs at 115 MHz, with the ports, budgets, classification and policing of release 1.1. Everything that this document gives for release 1.1 holds for ``cqm_2k`` too, except what this section changes.
+
+Sizes
+~~~~~
+
+The descriptors sit in two banks of 1,024, and the top bit of a descriptor index selects the bank, so bank 1 holds indices 1,024 to 2,047. Any mix of flows can use all 2,048 descriptors, and only a frame that finds none free is released with cause 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Release 1.1
+     - ``cqm_2k``
+   * - Descriptors
+     - 1,024 in two banks of 512
+     - 2,048 in two banks of 1,024
+   * - Descriptor index (queue head and tail, next pointer, free list)
+     - 10 bits, bank in bit 9
+     - 11 bits, bank in bit 10
+   * - Frames queued on one flow, queue limit, free descriptors
+     - 11 bits
+     - 12 bits
+   * - Bytes queued on one flow
+     - 21 bits
+     - 22 bits
+   * - ``bklg_bytes`` of one flow
+     - 20 bits, saturated at 2^20 - 1
+     - 20 bits, saturated at 2^20 - 1
+
+The byte count needs 22 bits because 2,048 frames of 2,047 bytes make 4,192,256 bytes. For example, a flow that holds 1,100 frames of 2,000 bytes has 2,200,000 bytes queued. ``bklg_bytes`` shows 1,048,575 for it, and ``REG_BACKLOG`` reads 2,200,000.
+
+The descriptor word is not seen at the ports, but it fixes what the macros hold. A link behind a tail and a free-list link write the next index alone, through the macro's bit mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Bits
+     - Field
+     - Release 1.1
+   * - 31:0
+     - Handle
+     - 31:0
+   * - 42:32
+     - Length
+     - 42:32
+   * - 53:43
+     - Next index, 11 bits
+     - 52:43, 10 bits
+   * - 57:54
+     - Flow
+     - 56:53
+   * - 63:58
+     - Written as zero
+     - 63:57
+
+Registers
+~~~~~~~~~
+
+Only these registers differ from release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 12 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``REG_ID``
+     - RO
+     - 0x43514D13
+     - Block code and revision
+   * - 0x200
+     - ``REG_FREE_COUNT``
+     - RO
+     - 2048
+     - [11:0] free descriptors
+   * - 0x210 + f
+     - ``REG_QLIMIT`` f
+     - RW
+     - 2048
+     - [11:0] most frames queued on flow f
+   * - 0x220 + f
+     - ``REG_QCOUNT`` f
+     - RO
+     - 0
+     - [11:0] frames queued on flow f
+   * - 0x230 + f
+     - ``REG_BACKLOG`` f
+     - RO
+     - 0
+     - [21:0] bytes queued on flow f
+
+A write of ``REG_QLIMIT`` takes bits 11 to 0. The count of a flow cannot pass 2,048, so a limit of 2,049 or more is never reached, and a frame that then finds no descriptor free is released with cause 1. Release 1.1 takes bits 10 to 0 of the same write, so a value of 2,048 or more sets another limit there.
+
+``REG_ID`` keeps its field layout. The block code is 0x43514D. The metal revision stays 1, because the release port is that of release 1.1. The layout revision is 3, the next value after the base (1) and peak-rate (2) revisions. We gave the derivative a layout revision of its own because four registers change width and reset value, so a driver that finds 1 may rely on the sizes of release 1.1 and one that finds 3 must use those above.
+
+Reset
+~~~~~
+
+A core reset empties every queue and frees every descriptor, as in release 1.1. ``REG_QCOUNT`` and ``REG_BACKLOG`` read 0, and ``REG_FREE_COUNT`` and ``REG_QLIMIT`` read 2,048. The reset builds no free list. An enqueue takes never-used indices from a count per bank, which the reset clears, and an index reaches a free list only after it has been used and freed. So no initialization runs after the reset, and ``hdr_tready`` rises at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, as in release 1.1. Every other port also takes its first transfer after a reset in the same cycle as in release 1.1.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Take ``cqm_2k`` and release 1.1 with the same inputs from a core reset, as long as release 1.1 never releases a frame with cause 1 (fewer than 1,024 descriptors are in use whenever a frame is decided) and every ``REG_QLIMIT`` write is below 2,048.
+
+Until one bank of release 1.1 has given out all 512 of its never-used indices since the reset, every output of ``cqm_2k`` equals that of release 1.1 in every cycle. Only ``reg_rdata`` differs, in reads of ``REG_ID``, ``REG_FREE_COUNT``, and ``REG_QLIMIT`` while the flow's limit is at its reset value. For example, when 600 frames are queued from a reset and 100 of them are then popped, each bank has given out 300 indices, and every output has been equal throughout.
+
+From then on, release 1.1 takes indices of the other bank where ``cqm_2k`` still has never-used ones, and later reads its free lists back, which ``cqm_2k`` does not yet need. Their write buffers then fill differently, so ``pol_ready``, ``pop_req_ready``, the pop responses, the releases and ``hdr_tready`` can move by some cycles. Note that this can happen before release 1.1 first reads a free list. Until the next core reset, these stay equal:
+
+* Each flow's popped handles and lengths come in the same order.
+* The released handles come in the same order, each with the same cause.
+* Every register access completes with the same effect, and a read returns the same value wherever that value does not depend on the moment of the read. A rule command's acknowledge can come later in one of them, because a pass starts later behind a stall.
+
+Three outcomes depend on timing alone and can differ once the cycles differ. A pop that meets an enqueue of its flow may answer empty in one and with the frame in the other, and the frame then comes with a later pop of that flow. A frame that meets its flow's ``REG_QLIMIT`` while a pop of the flow is decoded can be queued in one and released with cause 2 in the other. And a frame of a policed flow reaches the policer in another cycle, so a refill of its bucket, or a write of its policer or queue registers, can fall before it in one and after it in the other, and a frame at the edge of conformance can be queued in one and released with cause 0 in the other.

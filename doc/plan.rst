@@ -331,6 +331,92 @@ The bench and the generated cases, locked for release 1.3, passed unchanged on t
 
 ``make lp-compare`` runs ``cqm_lp`` beside the release-1.1 RTL. Under the bench's stimulus and long random traffic with random tables (tables whose every rule survives step A, tables with invalid rows, and commits, invalidates and read-backs under traffic to rows 0 and 63 among others) and both resets, both designs must give the same classification results in the same order, each exactly three cycles later in ``cqm_lp``, or six within the reach of a stall behind the policer, and the same acknowledge for every command. The replay moves ``cqm_lp``'s pops and release ready by three cycles, and the pop port, the release channel and the backlog bus must then follow release 1.1 exactly as late as the results in every run. A run with six-cycle results is replayed again with the pops moved by six from the first such result, so that the outputs within the stall's reach are judged too. What may differ by the interface specification (policing at a refill that falls in the three cycles) is listed as a span with its flow, and the order of the pops and releases of every other flow is still judged. The comparison fails on a copy whose commit writes all four macros in step A's slot, on one whose merge takes the primary flow late and on one that drops a result after a stall (``make lp-compare-fault``), and its short form runs in CI.
 
+Release 1.4, the 2,048-descriptor derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip variant with a longer request-grant cycle keeps about twice as many frames in flight, so release 1.4 adds level ``cqm_2k``, the base revision of release 1.1 with 2,048 descriptors in two single-port 1024x64 macros in place of the 512x64 pair. The parser, match array, policer, ports and clocks are those of release 1.1, and the interface specification gives what changes at the ports and registers. The levels ``cqm``, ``cqm_peak``, ``cqm_135`` and ``cqm_lp`` stay as released, so ``rtl/`` and ``model/`` keep release 1.1. The derivative is a patch, ``eco/depth_2k.patch``, which ``make 2k-src`` applies to a copy of the tree in ``build/2k/src``. The copy's cases come from its own model, which holds the depth as ``DESCRIPTORS``.
+
+Queue manager at depth 2,048
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The queue manager works as in release 1.1, with every width derived from ``DESCRIPTORS`` in ``cqm_pkg``. An index has 11 bits. Its top bit selects the bank and the 10 bits below it address the macro word. Counts of frames and free descriptors have 12 bits, because they reach 2,048 itself, and the byte count of a flow has 22. Release 1.1 wrote several of these widths by hand and selected the bank with bit 9. A width left at 10 bits would alias index 1,024 onto index 0 of its bank, and a bank select left at bit 9 would send indices 512 to 1,023 to bank 1. So the patch writes no descriptor width as a number in the queue manager, its write buffers or its free caches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Table
+     - Release 1.1
+     - ``cqm_2k``
+   * - Head, tail, count
+     - 16 x (10 + 10 + 11)
+     - 16 x (11 + 11 + 12)
+   * - Backlog, exact and saturated
+     - 16 x 21, 16 x 20
+     - 16 x 22, 16 x 20
+   * - Queue limit
+     - 16 x 11
+     - 16 x 12
+   * - Free count
+     - 11
+     - 12
+   * - Write buffer entry, word index and word
+     - 9 + 57
+     - 10 + 58
+   * - Free cache entry
+     - 9
+     - 10
+   * - High-water counter, per bank
+     - 10
+     - 11
+   * - Free list head and length, per bank
+     - 9 + 10
+     - 10 + 11
+   * - Index in RD, WAIT and DATA, forwarded next index
+     - 4 x 10
+     - 4 x 11
+
+Allocation takes a bank's never-used indices from its high-water counter before it turns to that bank's free list, as in release 1.1, and the counter now lasts to 1,024. So a bank reads its free list back only after all 1,024 of its indices have been used since the reset, and an index above 511 of a bank comes back to use only through the free cache, its spill to the free list and its refill. A spill writes the bank bit and the list head into the next field (bits 53 to 43), and a refill takes the new list head from bits 52 to 43 of the captured word. The free cache (8 indices per bank, spill at 4), the write buffers (4 entries, stall at 3) and the pipeline keep the depths and the timing of release 1.1.
+
+Release 1.1 runs out of never-used indices in a bank after 512 allocations. From then on it takes indices of the other bank, and later refills from its free lists, where ``cqm_2k`` still allocates from the counter. The write buffers then fill differently, even before release 1.1 first reads a free list, which is why ``cqm_2k`` equals release 1.1 cycle for cycle only until one bank of release 1.1 has given out its 512 never-used indices. The interface specification states what stays equal after that.
+
+The macro wrapper ``cqm_sram_1024x64`` is written like ``cqm_sram_512x64`` (BIST inputs tied off, ``A_DLY`` tied to 1, enables held off in test mode) and replaces it in the copy. The instance names do not change, so the queue macros are still ``u_queue.g_macro[0].u_sram.u_macro`` and ``u_queue.g_macro[1].u_sram.u_macro`` for the constraints and layout scripts. Synthesis reads the Liberty and LEF of the queue macro whose wrapper is among its sources.
+
+Size
+^^^^
+
+Both netlists below come from the same synthesis version, by ``make synth`` and ``make 2k-synth`` at commit c394adc. Cells are standard cells without the 14 macros, and areas are standard-cell areas, except the macro row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``cqm``
+     - ``cqm_2k``
+   * - Cells after synthesis
+     - 40,711
+     - 41,880
+   * - Flops
+     - 9,379
+     - 9,504
+   * - Area after synthesis
+     - 0.756 mm2
+     - 0.770 mm2
+   * - Queue manager, cells and flops
+     - 14,171 and 2,694
+     - 15,282 and 2,819
+   * - Macros, 12 rule macros and 2 queue macros
+     - 0.906 mm2
+     - 1.134 mm2
+
+The derivative adds 1,169 cells (2.9%), 125 flops and 0.014 mm2 of standard cells (1.8%), nearly all in the queue manager. The 125 flops are the wider per-flow tables and queue limits (80), the write buffers and free caches (32), the pop pipeline (4), the free-list registers (6), the free count, and one capture flop per macro for the wider next field. Synthesis drops the capture flops of the flow and spare bits, which are never read. Each 1024x64 macro is 784.48 x 336.46 um against 784.48 x 191.34 um, so the macros take 0.228 mm2 more. The outline follows from the scan netlist of the derivative's placed trial, as for the base.
+
+Verification
+^^^^^^^^^^^^
+
+``make 2k-lint`` lints the copy's RTL with every warning class on, beside release 1.1 linted the same way, and fails on any warning that release 1.1 does not also give. The two are compared line by line, except for the bit range after a signal name, which moves with the wider register fields. The copy gives 10 warnings, each also given by release 1.1 (unused package constants and unused bits of the register write data). A copy whose ``REG_QLIMIT`` write takes bits 10 to 0 again fails it with a width warning. The bench runs on the copy with the copy's cases, at the depth that the level's design file gives it (``make 2k-bench``). The comparison with release 1.1 follows the rules of the interface specification.
+
 Verification
 ------------
 
