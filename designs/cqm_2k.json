@@ -7,7 +7,6 @@
     "build/2k/src/rtl/cqm_pass_ctrl.sv",
     "build/2k/src/rtl/cqm_rule_bank.sv",
     "build/2k/src/rtl/cqm_match.sv",
-    "build/2k/src/rtl/cqm_rule_screen.sv",
     "build/2k/src/rtl/cqm_rule_match.sv",
     "build/2k/src/rtl/cqm_merge.sv",
     "build/2k/src/rtl/cqm_policer.sv",
