@@ -1,12 +1,4 @@
-// Descriptor indices that a bench run reaches, seen at the pins of one queue macro wrapper
-//
-// This is bound into the wrapper in an analysis build only, since the bench itself never looks
-// inside the design. Each word is followed from the macro's accesses and the bench's core reset: a
-// whole write puts a frame into it, a read while it holds one is its pop, a next-only write after
-// that is a spill onto the free list, and a read after the spill is its refill. A whole write after
-// a pop counts as a reuse through the free cache, one after a refill as a reuse through the free
-// list, and one after a core reset as a first use. Reads and link writes that forwarding lets fall
-// out of that order are rare, so the counts are close, not exact.
+// Descriptor words that a run reaches, seen at one queue macro wrapper's pins (analysis builds only)
 module cqm_tb_indices #(
   parameter int WORDS = 1024
 ) (
@@ -42,6 +34,10 @@ module cqm_tb_indices #(
     end
   end
 
+  // A whole write puts a frame into a word, a read while it holds one is its pop, a next-only
+  // write after that is a spill onto the free list, and a read after the spill is its refill. Reads
+  // and link writes that forwarding lets fall out of this order are rare, so the counts are close,
+  // not exact. The bench's core reset frees every word.
   always @(posedge clk) begin
     if (cqm_tb.core_rst_n !== 1'b1) begin
       for (int w = 0; w < WORDS; w++) begin
@@ -68,7 +64,7 @@ module cqm_tb_indices #(
     end
   end
 
-  // One line per wrapper: words used, reused each way, and the first and last word of the bank
+  // words used, reused through the cache or the free list, and the bank's first and last word
   final begin
     used = 0;
     by_cache = 0;
