@@ -7,8 +7,8 @@ D2K_BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk BENCH_DESIGN=$(D2K_
 
 # A bench built for the wrong depth must fail: the derivative's RTL and cases
 # with the bench built for 1,024 descriptors, and the base RTL and cases with
-# the bench built for 2,048. Both builds must succeed, and the runs must end in
-# BENCH FAIL rather than in a crash.
+# the bench built for 2,048. Both builds must succeed, and some run of each must
+# end in BENCH FAIL rather than in a crash.
 D2K_WRONG_1024 := $(D2K_DIR)/bench_1024
 D2K_WRONG_2048 := $(BUILD)/bench_2048
 
