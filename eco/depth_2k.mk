@@ -41,3 +41,20 @@ D2K_FLOW_TARGETS := $(addprefix 2k-,$(D2K_FLOW))
 
 $(D2K_FLOW_TARGETS): 2k-%: 2k-src
 	$(D2K_MAKE) $*
+
+# slow-corner paths of the queue macros on the placed design, with the early
+# clock branch that their reads need
+D2K_RESULTS := $(D2K_DIR)/flow/orfs/results/ihp-sg13g2/cqm/base
+# The read keeps what the other paths keep through the tree and the routes:
+# the setup repair's 0.3 ns, the tree's skew bound of 0.25 ns, and 0.2 ns for
+# the clock slew and variation on the macro's own branch.
+D2K_EARLY_MARGIN ?= 0.75
+
+.PHONY: 2k-paths
+
+2k-paths: $(D2K_DIR)/flow/paths_place.txt
+
+$(D2K_DIR)/flow/paths_place.txt: $(D2K_DIR)/flow/placed.def eco/depth_2k_paths.tcl
+	ODB=$(D2K_RESULTS)/3_place.odb SDC=constraints/cqm_func.sdc REPORT=$@ EARLY_CLOCK_MARGIN=$(D2K_EARLY_MARGIN) \
+	  $(LAYOUT) -threads $(D2K_THREADS) eco/depth_2k_paths.tcl > $(D2K_DIR)/flow/paths_place.log 2>&1 || { tail -5 $(D2K_DIR)/flow/paths_place.log; exit 1; }
+	cat $@
