@@ -102,9 +102,9 @@ OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               lp-lint lp-cases lp-read-rates lp-check-stages lp-check-lef lp-clock-report lp-scan-sim lp-xcheck \
               lp-compare-revisions lp-compare lp-compare-fault lp-check-frozen
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-LEVELS := cqm cqm_peak cqm_135 cqm_lp
+LEVELS := cqm cqm_peak cqm_135 cqm_lp cqm_2k
 
-.PHONY: base-layout peak-layout g135-layout lp-layout release
+.PHONY: base-layout peak-layout g135-layout lp-layout 2k-layout release
 
 base-layout:
 	$(MAKE) -j1 synth eco-layout power-sources views eco-timing-routed
@@ -118,8 +118,11 @@ g135-layout:
 lp-layout:
 	$(MAKE) -j1 lp-final lp-views lp-power-sources
 
+2k-layout:
+	$(MAKE) -j1 2k-final 2k-views 2k-power-sources
+
 layouts:
-	$(MAKE) -j4 base-layout peak-layout g135-layout lp-layout
+	$(MAKE) -j5 base-layout peak-layout g135-layout lp-layout 2k-layout
 
 # $(call signoff_levels,OPTIONS,LOG PREFIX): the levels, SIGNOFF_PARALLEL at a
 # time, then each level's verdict. LEVEL in OPTIONS stands for the level's

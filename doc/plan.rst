@@ -380,12 +380,12 @@ Allocation takes a bank's never-used indices from its high-water counter before 
 
 Release 1.1 runs out of never-used indices in a bank after 512 allocations. From then on it takes indices of the other bank, and later refills from its free lists, where ``cqm_2k`` still allocates from the counter. The write buffers then fill differently, even before release 1.1 first reads a free list, which is why ``cqm_2k`` equals release 1.1 cycle for cycle only until one bank of release 1.1 has given out its 512 never-used indices. The interface specification states what stays equal after that.
 
-The macro wrapper ``cqm_sram_1024x64`` is written like ``cqm_sram_512x64`` (BIST inputs tied off, ``A_DLY`` tied to 1, enables held off in test mode) and replaces it in the copy. The instance names do not change, so the queue macros are still ``u_queue.g_macro[0].u_sram.u_macro`` and ``u_queue.g_macro[1].u_sram.u_macro`` for the constraints and layout scripts. Synthesis reads the Liberty and LEF of the queue macro whose wrapper is among its sources.
+The macro wrapper ``cqm_sram_1024x64`` is written like ``cqm_sram_512x64`` (BIST inputs tied off, ``A_DLY`` tied to 1, enables held off in test mode) and replaces it in the copy. The instance names do not change, so the queue macros are still ``u_queue.g_macro[0].u_sram.u_macro`` and ``u_queue.g_macro[1].u_sram.u_macro`` for the constraints and layout scripts. The copy names the 1024x64 macro wherever the flow, the scripts and the bench name the 512x64, so synthesis, layout and the bench read its Liberty, LEF and model.
 
 Size
 ^^^^
 
-Both netlists below come from the same synthesis version, by ``make synth`` and ``make 2k-synth`` at commit c394adc. Cells are standard cells without the 14 macros, and areas are standard-cell areas, except the macro row.
+Both netlists below come from the same synthesis version, by ``make synth`` and ``make 2k-synth`` at commit 48827e4. Cells are standard cells without the 14 macros, and areas are standard-cell areas, except the macro row.
 
 .. list-table::
    :header-rows: 1

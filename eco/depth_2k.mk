@@ -58,3 +58,27 @@ $(D2K_DIR)/flow/paths_place.txt: $(D2K_DIR)/flow/placed.def eco/depth_2k_paths.t
 	ODB=$(D2K_RESULTS)/3_place.odb SDC=constraints/cqm_func.sdc REPORT=$@ EARLY_CLOCK_MARGIN=$(D2K_EARLY_MARGIN) \
 	  $(LAYOUT) -threads $(D2K_THREADS) eco/depth_2k_paths.tcl > $(D2K_DIR)/flow/paths_place.log 2>&1 || { tail -5 $(D2K_DIR)/flow/paths_place.log; exit 1; }
 	cat $@
+
+# the layout picture of the documents
+.PHONY: 2k-picture
+
+2k-picture: 2k-src
+	$(D2K_MAKE) picture PICTURE_OUT=$(ROOT)/doc/layout_2k.png
+
+# Site densities through the stages: the floorplan check on the placed design,
+# after the tree and its repairs, and after the repairs of global routing
+D2K_STAGE_DEFS := $(D2K_DIR)/flow/cts.def $(D2K_DIR)/flow/global_route.def
+
+$(D2K_DIR)/flow/cts.def: $(D2K_RESULTS)/4_cts.odb
+	$(call SAVE_DEF,$<,$@)
+
+$(D2K_DIR)/flow/global_route.def: $(D2K_RESULTS)/5_1_grt.odb
+	$(call SAVE_DEF,$<,$@)
+
+.PHONY: 2k-check-stages
+
+2k-check-stages: 2k-src $(D2K_STAGE_DEFS)
+	echo "== placed"; $(D2K_MAKE) check-floorplan CHECK_DEF=../flow/placed.def
+	for stage in cts global_route; do \
+	  echo "== $$stage"; AFTER_TREE=1 $(D2K_MAKE) check-floorplan CHECK_DEF=../flow/$$stage.def || exit 1; \
+	done

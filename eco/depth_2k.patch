@@ -1,3 +1,35 @@
+diff --git a/designs/cqm.json b/designs/cqm.json
+index 4171ad0..f1e5816 100644
+--- a/designs/cqm.json
++++ b/designs/cqm.json
+@@ -18,7 +18,7 @@
+     "rtl/cqm_regs.sv",
+     "rtl/cqm_reg_bridge.sv",
+     "rtl/cqm_sram_64x64.sv",
+-    "rtl/cqm_sram_512x64.sv",
++    "rtl/cqm_sram_1024x64.sv",
+     "rtl/cqm_clock_gate.sv",
+     "rtl/cqm_sync.sv",
+     "rtl/cqm_reset_sync.sv"
+@@ -57,7 +57,8 @@
+       "tb"
+     ],
+     "defines": [
+-      "CQM_CLASSIFY_CYCLES=71"
++      "CQM_CLASSIFY_CYCLES=71",
++      "CQM_DESCRIPTORS=2048"
+     ],
+     "data": [
+       "tests/cases"
+@@ -83,7 +84,7 @@
+   "model": "model/cqm_model.py",
+   "macros": [
+     "RM_IHPSG13_1P_64x64_c2_bm_bist",
+-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
++    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+   ],
+   "platform": "ihp-sg13g2",
+   "flow": {
 diff --git a/model/cqm_model.py b/model/cqm_model.py
 index 0b43c32..df032f5 100644
 --- a/model/cqm_model.py
