@@ -40,9 +40,17 @@ QUIET = 8
 POP_ANSWER = 1000
 
 
-def changed_register(addr):
-    """Registers whose read data the derivative changes: REG_ID, REG_FREE_COUNT, REG_QLIMIT."""
-    return addr == common.REG_ID or addr == common.REG_FREE_COUNT or addr >> 4 == common.REG_QLIMIT >> 4
+def changed_read(addr, limits):
+    """Reads whose data the derivative changes: REG_ID, REG_FREE_COUNT, and REG_QLIMIT while the
+    flow's limit is not written below 2,048 since the last core reset (limits holds the last
+    value written of each flow)."""
+    if addr == common.REG_ID or addr == common.REG_FREE_COUNT:
+        return True
+    return addr >> 4 == common.REG_QLIMIT >> 4 and limits.get(addr & 15, 2048) & 0xFFF >= 2048
+
+
+def rule_command(addr, we, wdata):
+    return bool(we) and addr == common.REG_RULE_CMD and (wdata >> 8) & 3 != 0 and wdata & 0xFF < common.RULES
 
 
 def moving_register(addr):
@@ -63,7 +71,6 @@ class DepthSchedule(common.Schedule):
         self.drains = []
         self.ready = []
         self.resets = []
-        self.spans = []
         self.qlimit_writes = 0
         self.policer_writes = 0
         self.reads = 0
@@ -195,11 +202,11 @@ def accesses_under_traffic(s, keys, stop):
             s.read(common.REG_ID)
 
 
-def segment(s, networks, fill, churn, rules, reset):
+def segment(s, networks, fill, churn, rules, reset, late):
     """One span of traffic. The queues are filled and drained, and filled again while they are
     popped, so that release 1.1 takes more than 512 indices from a bank and then reads its free
     lists. Policing, queue limits, register traffic and a reset, if asked, come with the second
-    fill."""
+    fill, a core reset in its second half if late."""
     rng = s.rng
     keys = [common.make_key(rng, networks) for _ in range(rng.randrange(6, 16))]
     configure(s, keys, rules)
@@ -225,9 +232,8 @@ def segment(s, networks, fill, churn, rules, reset):
     random_pops(s, start, middle, rng.choice([60, 80, 120]))
     random_pops(s, middle, sent + 400, rng.choice([6, 10, 16]))
     release_modes(s, start, sent)
-    reset_cycle = None
     if reset == "core":
-        reset_cycle = rng.randrange(middle, sent)
+        reset_cycle = rng.randrange(middle if late else start, sent)
         s.resets.append(f"C {reset_cycle} {rng.randrange(2, 24)}")
         s.core_resets += 1
         accesses_under_traffic(s, keys, reset_cycle - 40)
@@ -247,7 +253,6 @@ def segment(s, networks, fill, churn, rules, reset):
     s.drains.append(sent + 500)
     s.edge = max(s.edge, common.cycle_to_edge(sent + 500 + 3 * churn + 300))
     counter_reads(s)
-    s.spans.append((start, sent, reset, reset_cycle))
 
 
 def random_schedule(seed, segments, fill, churn, rules):
@@ -259,7 +264,7 @@ def random_schedule(seed, segments, fill, churn, rules):
         # started its refill reads
         reset = "core" if number == 0 else rng.choice(["core", "ctl", "ctl", None])
         segment(s, networks, rng.randrange(fill * 9 // 10, fill + 1), rng.randrange(churn * 3 // 4, churn + 1),
-                rules, reset)
+                rules, reset, number == 0)
     s.wait_cycles(600)
     s.finish(s.cycle)
     return s
@@ -343,7 +348,7 @@ class TopLog:
                         if self.spans:
                             self.spans[-1]["end"] = cycle
                         self.spans.append(dict(start=cycle, end=None, boundary=None, kind=None, cut=None, reason=None,
-                                               refill=None, bank=None))
+                                               refill=None, bank=None, spent=None))
                     elif f[2] == "order":
                         self.spans[-1]["boundary"] = cycle
                         self.spans[-1]["kind"] = f[3]
@@ -617,9 +622,12 @@ class Judgement:
 
     def registers(self):
         """Every access acknowledged at the same control edge, and in the order phase its bus
-        completion in the same cycle with the same read data, but for the registers that the
-        derivative changes and counters caught in motion."""
+        completion in the same cycle with the same read data, but for the reads that the derivative
+        changes and counters caught in motion. In the order phase a rule command may finish later in
+        one of them, because a pass can start later behind a stall."""
         base, derivative = self.sides
+        rises = [edge for edge, req, _, _, _ in base.requests if req == 1]
+        kinds = {edge: (addr, we, wdata) for edge, req, we, addr, wdata in base.requests if req == 1}
         acks = [side.ack_edges() for side in self.sides]
         if len(acks[0]) != len(acks[1]):
             self.error(0, f"reg_ack rose {len(acks[0])} times in release 1.1, {len(acks[1])} times in the derivative")
@@ -629,6 +637,10 @@ class Judgement:
                 self.figures["acks cut"] += 1
                 continue
             if edge_a != edge_b:
+                raised = max((r for r in rises if r < min(edge_a, edge_b)), default=None)
+                if where == "order" and raised is not None and rule_command(*kinds[raised]):
+                    self.figures["command acks apart"] += 1
+                    continue
                 self.error(common.edge_to_cycle(edge_a), f"register access acknowledged at control edge {edge_a} in "
                                                          f"release 1.1, {edge_b} in the derivative")
                 continue
@@ -637,18 +649,27 @@ class Judgement:
         if len(base.bus) != len(derivative.bus):
             self.error(0, f"{len(base.bus)} register bus completions in release 1.1, {len(derivative.bus)} in the "
                           f"derivative")
+        limits = {}
+        span_now = None
         for a, b in zip(base.bus, derivative.bus):
             where, span = self.part(a[0])
+            if span is not span_now:
+                limits = {}
+                span_now = span
+            if a[2] and a[1] >> 4 == common.REG_QLIMIT >> 4:
+                limits[a[1] & 15] = a[3]
             if where != "order":
                 continue
-            if a[:4] != b[:4]:
+            if a[1:4] != b[1:4]:
                 self.error(a[0], f"register bus out of step in cycle {a[0]}: 0x{a[1]:03x} in release 1.1, 0x{b[1]:03x} "
                                  f"in cycle {b[0]} in the derivative")
                 return
+            if a[0] != b[0] and not rule_command(*a[1:4]):
+                self.error(a[0], f"access of 0x{a[1]:03x} done in cycle {a[0]} in release 1.1, {b[0]} in the derivative")
             if a[2] or a[4] == b[4]:
                 self.figures["reads compared" if not a[2] else "writes compared"] += 1
                 continue
-            if changed_register(a[1]):
+            if changed_read(a[1], limits):
                 self.figures["reads left out"] += 1
                 continue
             if moving_register(a[1]) and not self.settled(a[1], a[0], span):
@@ -772,6 +793,23 @@ FORMS = {
 }
 
 
+def span_text(span):
+    """One span from a core reset: where release 1.1 spent a bank, first ran out and first refilled,
+    and how far it was compared."""
+    marks = []
+    for key, label in (("spent", "a bank's 512 indices given out"), ("bank", "first allocation from a spent bank"),
+                       ("refill", "first refill read")):
+        if span[key] is not None:
+            marks.append(f"{label} {span[key]}")
+    text = f"span {span['start']} to {span['end']}: " + (", ".join(marks) or "no bank spent")
+    if span["cut"] is not None:
+        reason = "more than 1,024 descriptors in use" if span["reason"] == "overflow" else "queue limits set apart"
+        text += f"; cut at {span['cut']} ({reason})"
+    if span["boundary"] is not None:
+        text += f"; cycle for cycle to {span['boundary']}, in order after it"
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".")
@@ -852,8 +890,8 @@ def main():
 
     # judgement
     print()
-    print(f"{'run':<10} {'cycles':>8} {'equal':>8} {'spans':>5}  {'first refill or bank out (span start)':<40} "
-          f"{'order':>7} {'pops':>6} {'rel':>5} {'acks':>5} {'apart':>5}  verdict")
+    print(f"{'run':<10} {'cycles':>8} {'equal':>8} {'spans':>5} {'order':>8} {'frames':>6} {'pops':>6} {'rel':>5} "
+          f"{'acks':>5} {'apart':>5}  verdict")
     totals = collections.Counter()
     mismatches = 0
     judged = 0
@@ -880,19 +918,20 @@ def main():
         f = judgement.figures
         for n in range(2):
             latency[n].update(judgement.latency[n])
-        firsts = []
-        for span in top_log.spans:
-            if span["boundary"] is not None and (span["cut"] is None or span["boundary"] < span["cut"]):
-                first = min(c for c in (span["refill"], span["bank"]) if c is not None)
-                firsts.append(f"{first}{'r' if first == span['refill'] else 'b'}({span['start']})")
-            if span["cut"] is not None:
-                cut_lines.append(f"{name}: cut from cycle {span['cut']} to {span['end']} "
-                                 f"({'more than 1,024 descriptors in use' if span['reason'] == 'overflow' else 'a REG_QLIMIT value that the revisions take apart'})")
-        shown = " ".join(firsts) or "-"
         verdict = "equal" if good else "MISMATCH"
-        print(f"{name:<10} {top_log.end:>8} {f['equal cycles']:>8} {len(top_log.spans):>5}  {shown:<40} "
-              f"{f['order cycles']:>7} {f['pops compared']:>6} {f['releases compared']:>5} {f['acks compared']:>5} "
+        print(f"{name:<10} {top_log.end:>8} {f['equal cycles']:>8} {len(top_log.spans):>5} {f['order cycles']:>8} "
+              f"{f['decisions compared']:>6} {f['pops compared']:>6} {f['releases compared']:>5} {f['acks compared']:>5} "
               f"{f['frames apart']:>5}  {verdict}")
+        quiet = 0
+        for span in top_log.spans:
+            if span["spent"] is None and span["cut"] is None:
+                quiet += 1
+                continue
+            print("    " + span_text(span))
+            if span["cut"] is not None:
+                cut_lines.append(f"{name}: {span_text(span)}")
+        if quiet:
+            print(f"    {quiet} spans with no bank spent, compared cycle for cycle")
         for _, message in judgement.errors[:8]:
             print(f"    {message}")
         if len(judgement.errors) > 8:
@@ -912,12 +951,11 @@ def main():
         totals["cycles"] += top_log.end
         for key, value in f.items():
             totals[key] += value
-        totals["order spans possible"] += len(top_log.spans)
 
     print()
     print(f"{totals['runs']} runs, {totals['cycles']} core cycles; cycle-equal phase {totals['equal cycles']} core "
           f"cycles and {totals['equal edges']} control edges compared")
-    print(f"after the first refill or bank out: {totals['order spans']} spans, {totals['order cycles']} cycles; "
+    print(f"after release 1.1 first ran out of never-used indices: {totals['order spans']} spans, {totals['order cycles']} cycles; "
           f"{totals['decisions compared']} decisions, {totals['pops compared']} pops, {totals['releases compared']} "
           f"releases and {totals['acks compared']} acknowledges compared; {totals['reads compared']} reads and "
           f"{totals['writes compared']} writes compared on the register bus, {totals['reads left out']} reads of "
@@ -925,10 +963,11 @@ def main():
     print(f"frames whose fate differs for a reason that each design's own inputs show: {totals['frames apart']} "
           f"({totals['policing apart']} policed apart, {totals['limit apart']} at a queue limit apart); "
           f"{totals['pops in the tail']} pops and {totals['releases in the tail']} releases in one design only in "
-          f"the last {TAIL} cycles before a core reset or the end")
+          f"the last {TAIL} cycles before a core reset or the end; {totals['command acks apart']} rule commands "
+          f"acknowledged at another edge")
     for n, label in enumerate(("release 1.1", "derivative")):
         if latency[n]:
-            print(f"pop latency after the phase, {label}: " + ", ".join(f"{c} x{n_}" for c, n_ in sorted(latency[n].items())))
+            print(f"pop latency in spans compared in order, {label}, cycles: " + ", ".join(f"{c} x{n_}" for c, n_ in sorted(latency[n].items())))
     for line in cut_lines:
         print(line)
     if not cut_lines:
@@ -941,7 +980,7 @@ def main():
     for failure in failures:
         print(f"problem: {failure}")
     if judged and not totals["order spans"]:
-        failures.append("no span reached the first refill read or bank out of release 1.1")
+        failures.append("no span reached the point where release 1.1 runs out of never-used indices")
         print(f"problem: {failures[-1]}")
     if args.expect_fail:
         if failures:

@@ -874,6 +874,7 @@ module depth_compare_tb;
 
   logic refill_read;
   logic bank_out;
+  logic bank_spent;
   logic overflow;
   logic limit_apart;
 
@@ -881,6 +882,7 @@ module depth_compare_tb;
   assign bank_out = u_base.u_queue.fr_valid && !u_base.u_queue.discard
                  && u_base.u_queue.cache_count[u_base.u_queue.toggle] == 4'd0
                  && u_base.u_queue.high_water[u_base.u_queue.toggle][9];
+  assign bank_spent = u_base.u_queue.high_water[0][9] || u_base.u_queue.high_water[1][9];
   assign overflow = u_base.u_queue.fr_valid && u_base.u_queue.fr_conform && u_base.u_queue.free_count == 11'd0;
 
   // Queue limits as the writes set them in the derivative, 12 bits wide and
@@ -905,6 +907,11 @@ module depth_compare_tb;
     end
   end
 
+  // a limit reads alike in both once a value below 2,048 is written
+  function automatic bit limit_alike(input logic [3:0] flow);
+    return derivative_limit[flow] < 12'd2048;
+  endfunction
+
   task automatic mismatch(input string name, input logic [319:0] base_value, input logic [319:0] derivative_value);
     mismatches++;
     if (mismatches <= mismatch_limit) begin
@@ -915,6 +922,7 @@ module depth_compare_tb;
   logic previous_core_rst_n = 1'b1;
   bit refill_seen = 1'b0;
   bit bank_seen = 1'b0;
+  bit spent_seen = 1'b0;
 
   always @(posedge core_clk) begin
     if (core_rst_n !== 1'b1 && (previous_core_rst_n === 1'b1 || phase == PHASE_BEFORE)) begin
@@ -950,20 +958,24 @@ module depth_compare_tb;
     end
     if (refill_read && !refill_seen) $fwrite(top_file, "Y %0d refill\n", cycle);
     if (bank_out && !bank_seen) $fwrite(top_file, "Y %0d bank\n", cycle);
+    if (bank_spent && !spent_seen) $fwrite(top_file, "Y %0d spent\n", cycle);
     refill_seen = (refill_seen || refill_read) && core_rst_n === 1'b1;
     bank_seen = (bank_seen || bank_out) && core_rst_n === 1'b1;
+    spent_seen = (spent_seen || bank_spent) && core_rst_n === 1'b1;
   end
 
   // Register port in the cycle-equal phase. The read data of REG_ID,
-  // REG_FREE_COUNT and REG_QLIMIT stays on reg_rdata until the next access
-  // is acknowledged, so it is left out until then.
+  // REG_FREE_COUNT, and REG_QLIMIT while the flow's limit is not written
+  // below 2,048 since the last core reset, stays on reg_rdata until the next
+  // access is acknowledged, so it is left out until then.
   logic previous_req = 1'b0;
   logic previous_ack = 1'b0;
-  bit access_left_out = 1'b0;
+  logic [11:0] access_addr_held = 12'd0;
+  bit access_read = 1'b0;
   bit data_left_out = 1'b0;
 
-  function automatic bit changed_register(input logic [11:0] addr);
-    return addr == 12'h000 || addr == 12'h200 || addr[11:4] == 8'h21;
+  function automatic bit changed_read(input logic [11:0] addr);
+    return addr == 12'h000 || addr == 12'h200 || (addr[11:4] == 8'h21 && !limit_alike(addr[3:0]));
   endfunction
 
   always @(posedge ctl_clk) begin
@@ -971,10 +983,11 @@ module depth_compare_tb;
       data_left_out = 1'b0;
     end
     if (reg_req === 1'b1 && previous_req !== 1'b1) begin
-      access_left_out = !reg_we && changed_register(reg_addr);
+      access_addr_held = reg_addr;
+      access_read = !reg_we;
     end
     if (reg_ack[0] === 1'b1 && previous_ack !== 1'b1) begin
-      data_left_out = access_left_out;
+      data_left_out = access_read && changed_read(access_addr_held);
     end
     if (phase == PHASE_EQUAL) begin
       equal_edges++;
