@@ -415,7 +415,8 @@ class Judgement:
             self.error(cycle, f"cycle-equal phase: {name} differs in cycle {cycle} (control edge {edge}): "
                               f"release 1.1 {base_value.lstrip('0') or '0'}, derivative {derivative_value.lstrip('0') or '0'}")
         if self.top.mismatch_count > len(self.top.mismatches):
-            self.error(0, f"cycle-equal phase: {self.top.mismatch_count - len(self.top.mismatches)} more differences")
+            self.error(self.top.mismatches[-1][0] + 1, f"cycle-equal phase: "
+                                                       f"{self.top.mismatch_count - len(self.top.mismatches)} more differences")
         self.figures["equal cycles"] = self.top.equal_cycles
         self.figures["equal edges"] = self.top.equal_edges
         for span in self.top.spans:
