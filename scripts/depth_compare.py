@@ -36,6 +36,9 @@ TAIL = 300
 # a read of a counter must see no change of its flow this close on either side
 QUIET = 8
 
+# a change of the rule table or REG_CONFIG can reach frames classified this many cycles later
+CLASSIFY_REACH = 200
+
 # a pop must be answered this soon after the port took it, a long stall of the release channel included
 POP_ANSWER = 1000
 
@@ -448,17 +451,29 @@ class Judgement:
             self.own_order(number, within, high)
             sides.append(within)
 
-        # classification and policing, frame by frame
+        # Classification, frame by frame. Once hdr_tready has moved, passes can group the frames
+        # differently, so a frame classified next to a REG_CONFIG write or a rule command can take
+        # the table before the change in one design and after it in the other.
         base, derivative = sides
-        for k, (a, b) in enumerate(zip(base["classified"], derivative["classified"])):
-            if a[1:] != b[1:]:
-                self.error(a[0], f"frame {k} of the span from cycle {low}: classified as {a[2]:08x} to flow {a[1]} in "
-                                 f"release 1.1, {b[2]:08x} to flow {b[1]} in the derivative")
-                return
-        self.tail_only("classification results", base["classified"], derivative["classified"], lambda e: e[0], tail)
         apart = set()
+        changes = [cycle for cycle, addr, we, wdata, _ in self.sides[0].bus
+                   if we and (addr == common.REG_CONFIG or rule_command(addr, we, wdata))]
+        for k, (a, b) in enumerate(zip(base["classified"], derivative["classified"])):
+            if a[2] != b[2]:
+                self.error(a[0], f"frame {k} of the span from cycle {low} is {a[2]:08x} in release 1.1, {b[2]:08x} in "
+                                 f"the derivative")
+                return
+            if a[1] == b[1]:
+                continue
+            if any(min(a[0], b[0]) - CLASSIFY_REACH <= c <= max(a[0], b[0]) for c in changes):
+                apart.add(k)
+                self.figures["classified apart"] += 1
+                continue
+            self.error(a[0], f"frame {a[2]:08x} goes to flow {a[1]} in release 1.1 (cycle {a[0]}), to flow {b[1]} in "
+                             f"the derivative (cycle {b[0]}), with no change of the rule table or REG_CONFIG near it")
+        self.tail_only("classification results", base["classified"], derivative["classified"], lambda e: e[0], tail)
         for k, (a, b) in enumerate(zip(base["checks"], derivative["checks"])):
-            if a["conform"] == b["conform"]:
+            if a["conform"] == b["conform"] or k in apart:
                 continue
             if (a["tokens"], a["enabled"]) == (b["tokens"], b["enabled"]):
                 self.error(a["cycle"], f"frame {a['handle']:08x} of flow {a['flow']} conforms in "
@@ -787,6 +802,8 @@ class Runner:
         return None
 
 
+LATENCY_GROUPS = [(5, 5), (6, 6), (7, 7), (8, 8), (9, 16), (17, 64), (65, 256), (257, 1 << 30)]
+
 FORMS = {
     # seeds, spans per seed, frames of the fill and of the traffic after it, rules per span
     "short": (4, 2, 1000, 1600, 6),
@@ -962,13 +979,19 @@ def main():
           f"{totals['writes compared']} writes compared on the register bus, {totals['reads left out']} reads of "
           f"REG_ID, REG_FREE_COUNT and REG_QLIMIT left out, {totals['reads in motion']} counter reads in motion")
     print(f"frames whose fate differs for a reason that each design's own inputs show: {totals['frames apart']} "
-          f"({totals['policing apart']} policed apart, {totals['limit apart']} at a queue limit apart); "
+          f"({totals['classified apart']} classified apart next to a change of the table, {totals['policing apart']} "
+          f"policed apart, {totals['limit apart']} at a queue limit apart); "
           f"{totals['pops in the tail']} pops and {totals['releases in the tail']} releases in one design only in "
           f"the last {TAIL} cycles before a core reset or the end; {totals['command acks apart']} rule commands "
           f"acknowledged at another edge")
     for n, label in enumerate(("release 1.1", "derivative")):
         if latency[n]:
-            print(f"pop latency in spans compared in order, {label}, cycles: " + ", ".join(f"{c} x{n_}" for c, n_ in sorted(latency[n].items())))
+            groups = collections.Counter()
+            for cycles, count in latency[n].items():
+                groups[next(g for g in LATENCY_GROUPS if cycles <= g[1])] += count
+            print(f"pop latency in spans compared in order, {label}: "
+                  + ", ".join(f"{low}{'' if low == high else ' to ' + str(high) if high < 1 << 30 else ' and more'} "
+                              f"cycles x{groups[(low, high)]}" for low, high in LATENCY_GROUPS if groups[(low, high)]))
     for line in cut_lines:
         print(line)
     if not cut_lines:
