@@ -807,7 +807,7 @@ LATENCY_GROUPS = [(5, 5), (6, 6), (7, 7), (8, 8), (9, 16), (17, 64), (65, 256), 
 FORMS = {
     # seeds, spans per seed, frames of the fill and of the traffic after it, rules per span
     "short": (4, 2, 1000, 1600, 6),
-    "full": (24, 5, 1000, 4000, 16),
+    "full": (32, 5, 1000, 4000, 16),
 }
 
 
