@@ -299,64 +299,34 @@ module depth_compare_tb;
     end
   end
 
-  // transfers taken by each design
-
-  longint header_taken_ps [2][$];
-  longint pop_taken_ps [2][$];
-  int header_taken [2] = '{0, 0};
-  int pop_taken [2] = '{0, 0};
-
-  always @(posedge core_clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (hdr_tvalid[s] === 1'b1 && hdr_tready[s] === 1'b1) begin
-        header_taken_ps[s].push_back($time);
-        header_taken[s] <= header_taken[s] + 1;
-      end
-      if (pop_req_valid[s] === 1'b1 && pop_req_ready[s] === 1'b1) begin
-        pop_taken_ps[s].push_back($time);
-        pop_taken[s] <= pop_taken[s] + 1;
-      end
-    end
-  end
-
   // replay of a recording
 
   task automatic apply(input int group, input int side, input logic [127:0] value);
     case (group)
-      0: {hdr_tvalid[side], hdr_tlast[side], hdr_tkeep[side], hdr_tuser[side], hdr_tdata[side]} = value[116:0];
+      0: {hdr_tvalid[side], hdr_tlast[side], hdr_tkeep[side], hdr_tuser[side], hdr_tdata[side]} <= value[116:0];
       1: {reg_req, reg_we, reg_addr, reg_wdata} = value[45:0];
       2: {core_rst_n, ctl_rst_n, test_mode, scan_en, scan_in} = value[11:0];
-      3: {pop_req_valid[side], pop_req_flow[side]} = value[4:0];
+      3: {pop_req_valid[side], pop_req_flow[side]} <= value[4:0];
       4: pop_rel_ready = value[0];
       default: ;
     endcase
   endtask
 
-  // Every change is applied 1 ps after its recorded time, so that a change
-  // made by a clocked process at an edge reaches the design after that edge,
-  // as it did in the recording. The header and pop sources of each design are
-  // replayed as valid/ready sources: a change that the source made after a
-  // transfer waits until this design has taken that transfer, and keeps its
-  // distance from it.
-  task automatic replay(input string path, input int group_wanted, input int side, input int taken_group,
-                        input bit finish);
+  // The shared inputs are replayed 1 ps after their recorded time, so that a
+  // change made by a clocked process at an edge reaches both designs after
+  // that edge, as it did in the recording.
+  task automatic replay_shared(input string path, input int first_group, input int last_group, input bit finish);
     int file;
     int fields;
     longint stamp;
     int group;
     logic [127:0] value;
-    longint anchor_recorded;
-    longint anchor_replay;
-    int transfers;
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("DEPTH COMPARE: cannot read the trace %s", path);
       $finish;
       return;
     end
-    anchor_recorded = 0;
-    anchor_replay = 0;
-    transfers = 0;
     forever begin
       fields = $fscanf(file, "%d %d %h\n", stamp, group, value);
       if (fields != 3) begin
@@ -374,29 +344,126 @@ module depth_compare_tb;
         end
         return;
       end
-      if (group == taken_group) begin
-        transfers++;
-        if (group == 5) begin
-          wait (header_taken[side] >= transfers);
-          anchor_replay = header_taken_ps[side][transfers - 1];
-        end else begin
-          wait (pop_taken[side] >= transfers);
-          anchor_replay = pop_taken_ps[side][transfers - 1];
-        end
-        anchor_recorded = stamp;
+      if (group < first_group || group > last_group) begin
         continue;
-      end
-      if (group != group_wanted && !(group_wanted == 1 && group == 2)) begin
-        continue;
-      end
-      if (stamp > 0) begin
-        stamp = anchor_replay + stamp - anchor_recorded;
       end
       if (stamp + 1 > $time) begin
         #(stamp + 1 - $time);
       end
-      apply(group, side, value);
+      apply(group, 0, value);
     end
+  endtask
+
+  // The header and pop sources of each design are replayed as valid/ready
+  // sources. The source changes at core edges only, so each design's part of
+  // the trace is stepped at every edge: a change that the source made after a
+  // transfer waits until this design has taken that transfer, and keeps its
+  // distance from it. At each core reset the derivative's sources take up the
+  // place that release 1.1 has reached, because what both had in flight is
+  // gone and from there on both must see the same inputs again.
+  localparam int SOURCE_HEADER = 0;
+  localparam int SOURCE_POP = 1;
+
+  typedef struct {
+    longint stamp;
+    bit taken;
+    logic [116:0] value;
+  } trace_event_t;
+
+  trace_event_t source_events [2][$];
+  bit replaying = 1'b0;
+
+  int event_index [2][2] = '{'{0, 0}, '{0, 0}};
+  int transfers_seen [2][2] = '{'{0, 0}, '{0, 0}};
+  longint anchor_recorded [2][2] = '{'{0, 0}, '{0, 0}};
+  longint anchor_replay [2][2] = '{'{0, 0}, '{0, 0}};
+
+  // transfers taken by each design, and the count at which its replay starts
+  longint taken_ps [2][2][$];
+  int taken_base [2][2] = '{'{0, 0}, '{0, 0}};
+
+  task automatic load_sources(input string path);
+    int file;
+    int fields;
+    longint stamp;
+    int group;
+    logic [127:0] value;
+    trace_event_t e;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("DEPTH COMPARE: cannot read the trace %s", path);
+      $finish;
+      return;
+    end
+    while ($fscanf(file, "%d %d %h\n", stamp, group, value) == 3) begin
+      e.stamp = stamp;
+      e.taken = group == 5 || group == 6;
+      e.value = value[116:0];
+      if (group == 0 || group == 5) source_events[SOURCE_HEADER].push_back(e);
+      if (group == 3 || group == 6) source_events[SOURCE_POP].push_back(e);
+    end
+    $fclose(file);
+  endtask
+
+  task automatic step_source(input int s, input int g);
+    while (event_index[s][g] < source_events[g].size()) begin
+      trace_event_t e;
+      longint due;
+      e = source_events[g][event_index[s][g]];
+      if (e.taken) begin
+        if (taken_ps[s][g].size() - taken_base[s][g] <= transfers_seen[s][g]) begin
+          return;
+        end
+        anchor_replay[s][g] = taken_ps[s][g][taken_base[s][g] + transfers_seen[s][g]];
+        anchor_recorded[s][g] = e.stamp;
+        transfers_seen[s][g]++;
+        event_index[s][g]++;
+        continue;
+      end
+      due = e.stamp > 0 ? anchor_replay[s][g] + e.stamp - anchor_recorded[s][g] : 0;
+      if (due > $time) begin
+        return;
+      end
+      apply(g == SOURCE_HEADER ? 0 : 3, s, 128'(e.value));
+      event_index[s][g]++;
+    end
+  endtask
+
+  logic previous_replay_reset = 1'b1;
+
+  always @(posedge core_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (hdr_tvalid[s] === 1'b1 && hdr_tready[s] === 1'b1) taken_ps[s][SOURCE_HEADER].push_back($time);
+      if (pop_req_valid[s] === 1'b1 && pop_req_ready[s] === 1'b1) taken_ps[s][SOURCE_POP].push_back($time);
+    end
+    if (replaying) begin
+      if (core_rst_n !== 1'b1 && previous_replay_reset === 1'b1) begin
+        for (int g = 0; g < 2; g++) begin
+          event_index[1][g] = event_index[0][g];
+          transfers_seen[1][g] = transfers_seen[0][g];
+          anchor_recorded[1][g] = anchor_recorded[0][g];
+          anchor_replay[1][g] = anchor_replay[0][g];
+          taken_base[1][g] = taken_ps[1][g].size() - (taken_ps[0][g].size() - taken_base[0][g]);
+        end
+        align_inputs();
+      end
+      for (int s = 0; s < 2; s++) begin
+        step_source(s, SOURCE_HEADER);
+        step_source(s, SOURCE_POP);
+      end
+    end
+    previous_replay_reset = core_rst_n;
+  end
+
+  // the derivative's own inputs set to release 1.1's, while both are in reset
+  task automatic align_inputs();
+    hdr_tvalid[1] <= hdr_tvalid[0];
+    hdr_tdata[1] <= hdr_tdata[0];
+    hdr_tkeep[1] <= hdr_tkeep[0];
+    hdr_tlast[1] <= hdr_tlast[0];
+    hdr_tuser[1] <= hdr_tuser[0];
+    pop_req_valid[1] <= pop_req_valid[0];
+    pop_req_flow[1] <= pop_req_flow[0];
   endtask
 
   // random traffic from a schedule
@@ -736,14 +803,41 @@ module depth_compare_tb;
     pop_req_flow[s] <= junk[3:0];
   endtask
 
+  // At each core reset the derivative's sources take up release 1.1's place.
+  task automatic align_sources();
+    source_frame[1] = source_frame[0];
+    source_beat[1] = source_beat[0];
+    source_gap[1] = source_gap[0];
+    source_gap_loaded[1] = source_gap_loaded[0];
+    source_presenting[1] = source_presenting[0];
+    source_bubble_done[1] = source_bubble_done[0];
+    pops_done[1] = pops_done[0];
+    pop_presenting[1] = pop_presenting[0];
+    pop_draining[1] = pop_draining[0];
+    drain_next[1] = drain_next[0];
+    drain_left[1] = drain_left[0];
+    drain_flow[1] = drain_flow[0];
+    drain_started[1] = drain_started[0];
+    pop_of_drain[1] = pop_of_drain[0];
+    presented_in_drain[1] = presented_in_drain[0];
+    noise_state[1] = noise_state[0];
+    align_inputs();
+  endtask
+
+  logic previous_drive_reset = 1'b1;
+
   always @(posedge core_clk) begin
     if (driving) begin
+      if (core_rst_n !== 1'b1 && previous_drive_reset === 1'b1) begin
+        align_sources();
+      end
       for (int s = 0; s < 2; s++) begin
         count_in_use(s);
         header_step(s);
         pop_step(s);
       end
     end
+    previous_drive_reset = core_rst_n;
   end
 
   // release ready: 0 low, 1 high, 2 about half the cycles, 3 about one in eight
@@ -1009,13 +1103,15 @@ module depth_compare_tb;
     if ($value$plusargs("schedule=%s", path)) begin
       drive(path);
     end else if ($value$plusargs("replay=%s", path)) begin
+      load_sources(path);
+      for (int s = 0; s < 2; s++) begin
+        step_source(s, SOURCE_HEADER);
+        step_source(s, SOURCE_POP);
+      end
+      replaying = 1'b1;
       fork
-        replay(path, 1, 0, -1, 1'b1);
-        replay(path, 0, 0, 5, 1'b0);
-        replay(path, 0, 1, 5, 1'b0);
-        replay(path, 3, 0, 6, 1'b0);
-        replay(path, 3, 1, 6, 1'b0);
-        replay(path, 4, 0, -1, 1'b0);
+        replay_shared(path, 1, 2, 1'b1);
+        replay_shared(path, 4, 4, 1'b0);
       join_none
     end else begin
       $display("DEPTH COMPARE: give +schedule=FILE or +replay=TRACE");
