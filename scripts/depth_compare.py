@@ -1003,7 +1003,10 @@ def main():
     elapsed = time.time() - started
     for failure in failures:
         print(f"problem: {failure}")
-    if judged and not totals["order spans"]:
+    if not judged:
+        failures.append("no run was judged")
+        print(f"problem: {failures[-1]}")
+    elif not totals["order spans"]:
         failures.append("no span reached the point where release 1.1 runs out of never-used indices")
         print(f"problem: {failures[-1]}")
     if args.expect_fail:
