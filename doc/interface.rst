@@ -631,4 +631,4 @@ From then on, release 1.1 takes indices of the other bank where ``cqm_2k`` still
 * The released handles come in the same order, each with the same cause.
 * Every register access completes with the same effect, and a read returns the same value wherever that value does not depend on the moment of the read. A rule command's acknowledge can come later in one of them, because a pass starts later behind a stall.
 
-Three outcomes depend on timing alone and can differ once the cycles differ. A pop that meets an enqueue of its flow may answer empty in one and with the frame in the other, and the frame then comes with a later pop of that flow. A frame that meets its flow's ``REG_QLIMIT`` while a pop of the flow is decoded can be queued in one and released with cause 2 in the other. And a frame of a policed flow reaches the policer in another cycle, so a refill of its bucket, or a write of its policer or queue registers, can fall before it in one and after it in the other, and a frame at the edge of conformance can be queued in one and released with cause 0 in the other.
+Four outcomes depend on timing alone and can differ once the cycles differ. A pop that meets an enqueue of its flow may answer empty in one and with the frame in the other, and the frame then comes with a later pop of that flow. A frame that meets its flow's ``REG_QLIMIT`` while a pop of the flow is decoded can be queued in one and released with cause 2 in the other. And a frame of a policed flow reaches the policer in another cycle, so a refill of its bucket, or a write of its policer or queue registers, can fall before it in one and after it in the other, and a frame at the edge of conformance can be queued in one and released with cause 0 in the other. Finally, once ``hdr_tready`` has moved, a pass can group other frames, so a frame classified next to a ``REG_CONFIG`` write or a rule command can meet the table as it was before the change in one and after it in the other, and go to another flow.

@@ -10,10 +10,10 @@ D2K_COMPARE = $(PYTHON) scripts/depth_compare.py --pdk-root $(PDK_ROOT) --thread
 .PHONY: 2k-compare 2k-compare-short 2k-compare-self 2k-compare-fault
 
 # long random traffic besides the bench's runs
-2k-compare: 2k-src
+2k-compare:
 	$(D2K_COMPARE) --form full --derivative-rtl $(D2K_COMPARE_RTL) --work $(D2K_COMPARE_DIR)/full
 
-2k-compare-short: 2k-src
+2k-compare-short:
 	$(D2K_COMPARE) --form short --derivative-rtl $(D2K_COMPARE_RTL) --work $(D2K_COMPARE_DIR)/short
 
 # release 1.1 against itself, which must pass

@@ -120,3 +120,31 @@ fails = "bench"
 name = "ack_early"
 build = "patch -p1 -s -d build/2k/src < tests/faults/ack_early.patch"
 fails = "bench"
+
+# Four broken copies of the derivative must fail the comparison with the
+# release-1.1 RTL: hdr_tready one cycle late after a core reset, a queue-limit
+# release with cause 1 and pop responses one cycle late once a bank has used
+# index 512, and REG_QCOUNT read one cycle late.
+[[fault]]
+name = "d2k_compare_hdr_tready"
+build = "patch -p1 -s -d build/2k/src < tests/faults/d2k_compare_hdr_tready.patch"
+command = "make --no-print-directory 2k-compare-short"
+says = "runs differ"
+
+[[fault]]
+name = "d2k_compare_release_cause"
+build = "patch -p1 -s -d build/2k/src < tests/faults/d2k_compare_release_cause.patch"
+command = "make --no-print-directory 2k-compare-short"
+says = "runs differ"
+
+[[fault]]
+name = "d2k_compare_pop_late"
+build = "patch -p1 -s -d build/2k/src < tests/faults/d2k_compare_pop_late.patch"
+command = "make --no-print-directory 2k-compare-short"
+says = "runs differ"
+
+[[fault]]
+name = "d2k_compare_qcount_ack"
+build = "patch -p1 -s -d build/2k/src < tests/faults/d2k_compare_qcount_ack.patch"
+command = "make --no-print-directory 2k-compare-short"
+says = "runs differ"
