@@ -31,9 +31,10 @@ D2K_WRONG_2048 := $(BUILD)/bench_2048
 	exit $$status
 
 # Broken copies of the derivative's RTL, each keeping one widened index, count
-# or field one bit narrower (tests/faults/d2k_*.patch). Each copy must fail the
-# bench; the runs that catch it and their first error are listed.
-D2K_FAULTS := $(sort $(basename $(notdir $(wildcard tests/faults/d2k_*.patch))))
+# or field one bit narrower (tests/faults/d2k_*.patch, less the comparison's
+# own). Each copy must fail the bench; the runs that catch it and their first
+# error are listed.
+D2K_FAULTS := $(filter-out d2k_compare_%,$(sort $(basename $(notdir $(wildcard tests/faults/d2k_*.patch)))))
 D2K_FAULT_DIR := $(D2K_DIR)/faults
 
 2k-bench-faults: 2k-src
