@@ -29,7 +29,7 @@ SIGNOFF_PARALLEL ?= 2
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_OPTIONS ?=
 
-.PHONY: help ci ci-function ci-g135 ci-lp model-tools signoff layouts
+.PHONY: help ci ci-function ci-g135 ci-lp ci-2k model-tools signoff layouts
 
 # the model checker comes from the distribution's packages
 model-tools:
@@ -83,7 +83,25 @@ ci-lp: lp-src
 	signoff run signoff/cqm_lp.toml --early $(LP_DIR)/flow/placed.def
 	$(MAKE) --no-print-directory lp-bench lp-compare-short
 
-ci: cases-check ci-function flow-ci ci-g135 ci-lp
+# the 2,048-descriptor derivative: its copy's lint, its flow through
+# placement with the floorplan and scan check, the queue macros' paths and
+# the equivalence of its placed netlist, the sign-off command's early checks
+# on its placed design, its bench and the bench built for the wrong depth,
+# and the short comparison with release 1.1
+ci-2k: 2k-src
+	signoff validate signoff/cqm_2k.toml
+	$(MAKE) --no-print-directory 2k-lint
+	$(D2K_MAKE) place
+	$(D2K_MAKE) check-floorplan CHECK_DEF=../flow/placed.def CHECK_NETLIST=../flow/synth/cqm.v
+	$(MAKE) --no-print-directory 2k-paths
+	$(D2K_MAKE) equiv
+	signoff run signoff/cqm_2k.toml --early $(D2K_DIR)/flow/placed.def
+	$(MAKE) --no-print-directory 2k-bench 2k-bench-depth 2k-compare-short
+
+# The function checks and the four flows are independent, so they run side by
+# side, each with its own log kept together.
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j3 cases-check ci-function flow-ci ci-g135 ci-lp ci-2k
 
 # Every level from a clean checkout to GDS and views, the sign-off command on
 # each, and the project's own checks. The four layouts are built side by
@@ -100,7 +118,9 @@ OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               g135-bench g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
               r10-check peak-check-frozen g135-check-frozen \
               lp-lint lp-cases lp-read-rates lp-check-stages lp-check-lef lp-clock-report lp-scan-sim lp-xcheck \
-              lp-compare-revisions lp-compare lp-compare-fault lp-check-frozen
+              lp-compare-revisions lp-compare lp-compare-fault lp-check-frozen \
+              2k-lint 2k-paths 2k-check-stages 2k-check-lef 2k-clock-report 2k-scan-sim 2k-xcheck \
+              2k-bench-depth 2k-bench-faults 2k-bench-indices 2k-compare 2k-compare-self 2k-compare-fault
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 LEVELS := cqm cqm_peak cqm_135 cqm_lp cqm_2k
 

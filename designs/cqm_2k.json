@@ -65,18 +65,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=parser",
-      "+test=match",
-      "+test=policer",
-      "+test=queues",
-      "+test=limits",
-      "+test=release",
-      "+test=registers",
-      "+test=commits",
-      "+test=ctl_reset",
-      "+test=core_reset",
-      "+test=mixed"
+      "+test=workload +cases=build/2k/src/tests/cases",
+      "+test=parser +cases=build/2k/src/tests/cases",
+      "+test=match +cases=build/2k/src/tests/cases",
+      "+test=policer +cases=build/2k/src/tests/cases",
+      "+test=queues +cases=build/2k/src/tests/cases",
+      "+test=limits +cases=build/2k/src/tests/cases",
+      "+test=release +cases=build/2k/src/tests/cases",
+      "+test=registers +cases=build/2k/src/tests/cases",
+      "+test=commits +cases=build/2k/src/tests/cases",
+      "+test=ctl_reset +cases=build/2k/src/tests/cases",
+      "+test=core_reset +cases=build/2k/src/tests/cases",
+      "+test=mixed +cases=build/2k/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -75,7 +75,7 @@ output_ns = [0.0, 3.05]
 
 # power from the sustained workload, over the steady stream only
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/2k/src/tests/cases"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
@@ -104,11 +104,12 @@ min = 77
 max = 77
 
 # The faults of the base level, planted in this level's copy of the RTL: the
-# release channel of release 1.0, and the register crossing one control edge
-# longer and one shorter, must each fail the bench.
+# release channel of release 1.0 (without its REG_ID line, which the
+# derivative's package does not have), and the register crossing one control
+# edge longer and one shorter, must each fail the bench.
 [[fault]]
 name = "release_1_0_channel"
-build = "patch -p1 -s -d build/2k/src < eco/release_1_0.patch"
+build = "patch -p1 -s -d build/2k/src < tests/faults/d2k_release_1_0.patch"
 fails = "bench"
 
 [[fault]]
