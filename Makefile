@@ -45,6 +45,7 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make signoff    rebuild every level from a clean checkout and sign off"
 	@echo "make lp-compare cqm_lp against the release-1.1 RTL (outside CI)"
+	@echo "make 2k-compare cqm_2k against the release-1.1 RTL (outside CI)"
 	@echo "make release    the release bars on the layouts that make signoff built"
 
 # The bench at both core periods on the RTL and on copies whose register
@@ -108,7 +109,8 @@ ci:
 # side. The sign-off runs go two at a time, seven threads each: two took
 # 36.7 GB together at their peak in run 11, and one alone 19.5 GB. The checksums of the
 # release-1.0 layout, the release-1.1 peak-rate layout, the release-1.2
-# layout of the grade and the release-1.3 layout of cqm_lp are checked again
+# layout of the grade, the release-1.3 layout of cqm_lp and the release-1.4
+# layout of cqm_2k are checked again
 # after all layouts are built. SIGNOFF_OPTIONS=--record renews
 # runs/signoff.csv from the run. A failing step does not stop the others, and
 # the last line names those that failed.
@@ -120,7 +122,7 @@ OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               lp-lint lp-cases lp-read-rates lp-check-stages lp-check-lef lp-clock-report lp-scan-sim lp-xcheck \
               lp-compare-revisions lp-compare lp-compare-fault lp-check-frozen \
               2k-lint 2k-paths 2k-check-stages 2k-check-lef 2k-clock-report 2k-scan-sim 2k-xcheck \
-              2k-bench-depth 2k-bench-faults 2k-bench-indices 2k-compare 2k-compare-self 2k-compare-fault
+              2k-bench-depth 2k-bench-faults 2k-bench-indices 2k-compare 2k-compare-self 2k-compare-fault 2k-check-frozen
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 LEVELS := cqm cqm_peak cqm_135 cqm_lp cqm_2k
 

@@ -242,3 +242,38 @@ This review read the plan's section on the power recovery, as first written with
      - Sign-off at ``cqm_lp`` in run 11: coverage 100% of lines and branches, the write-buffer hit of a pop included, and the lone-frame figure 80 cycles (77 at the other levels). Mutant 28 of the default draw, the LLC term of step A's EtherType test, is killed by the match run's LLC and Ethernet II frames against EtherType and DSAP rules in every bank and held-key slot (``runs/12_release_1_3_1.rst``). Closed.
 
 Run 11 (``runs/12_release_1_3_1.rst``) closes row 33, whose sweeps the bench now moves by the level's latency, and the survivor of row 33's cover, mutant 28, which the match run's LLC frames kill. It repeats the covers of rows 29 to 32 on the unchanged layout of ``cqm_lp``: 78.13 mW on the workload (row 29), the ``commits`` run and ``make lp-compare`` with its broken copies (row 30), +1.077 ns of setup (row 31), and every result in order, 3 cycles later or 6 within the reach of a stall, over 415,121 results in 44 runs (row 32). It also confirms the consequence of the later results that the interface specification gives for a stall behind the policer, and adds the one for a refill of a flow's bucket.
+
+Release 1.4, 2,048 descriptors
+------------------------------
+
+This review read the derivative's plan against the requirements, the interface specification, the queue manager's RTL, the floorplan scripts and the SRAM Liberty and LEF figures. It found the read path's arithmetic sound (8.07 to 8.56 ns needed of 8.70 ns, an early macro clock of 0.3 to 0.5 ns covering it, at least 2.64 ns of read at the fast corner for the capture flops' hold, and about 6.8 ns from a pointer bit to the enables). It raised four faults, rows 34 to 37 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The plan held the derivative cycle for cycle equal to release 1.1 while at most 1,024 descriptors are in use. Queue 600 frames, drain them and queue 600 again: release 1.1 runs out of never-used indices in a bank after 512 allocations and reads its free list back, which the derivative, whose counters last to 1,024, does not, so the write buffers, ``pop_req_ready`` and the pop timing differ and a correct derivative fails the comparison.
+     - serious
+     - Cycle equality holds only until release 1.1 leaves its never-used indices, and after that each flow's handles, lengths and release causes come in the same order, with the same acknowledge for every access. The RTL showed that the boundary lies earlier than the first read of a free list: once one bank of release 1.1 has given out its 512 never-used indices, release 1.1 allocates from the other bank and the write buffers fill differently. The interface specification gives that boundary, and the four outcomes that timing alone decides after it.
+     - ``make 2k-compare``: 44 runs, 4,896,927 core cycles compared cycle for cycle and, after the boundary, 717,267 decisions, 429,224 pops, 270,964 releases and 233,654 acknowledges in order. ``make 2k-compare-short`` in CI, release 1.1 against itself (``make 2k-compare-self``), and four broken copies found by ``make 2k-compare-fault`` and planted by sign-off.
+   * - 35
+     - The planned cases reach indices 1,023, 1,024 and 2,047 only as first allocations from the high-water counter. A free cache entry or a list head left at the base's width, or a refill that takes the next field at its old bits, turns a popped index 700 into 188, and the next enqueue takes a descriptor that still holds a queued frame. No planned case freed and reused an upper index.
+     - serious
+     - The limits run fills all 2,048 descriptors, drains every flow, fills them again through the free caches, spills and refills and drains again, with every handle, ``REG_QCOUNT`` and ``REG_FREE_COUNT`` checked. Broken copies with each widened index or count one bit narrower must each fail the bench.
+     - ``make 2k-bench-faults``: 34 broken copies, each failing the bench. ``make 2k-bench-indices``: the limits run uses all 1,024 words of both banks and takes 1,023 and 1,021 words of the upper halves back through the free lists. Sign-off's coverage at ``cqm_2k``: 100% of lines and branches.
+   * - 36
+     - At 51% and 1.5 to 1.7 to 1 the south arm has 749 to 798 um of core, and bank 2 with a 1024x64 macro on it is 741.5 um tall, which leaves 7 to 57 um under the notch's south edge for the backlog registers (144 um in the base). Moving queue macro 1 into the west column leaves about 74 um for the parser band.
+     - serious
+     - The outline is set at 51% of the measured scan netlist and grows only by what a placed trial needs to keep every site within 65%, with the figures recorded. The locked ceiling is what 49% gives (4,059,000 um2).
+     - The trial of run 12 (``runs/13_release_1_4.rst``): a 1.5 to 1 box at 51.0%, sites at 57.1 to 59.0% on the scan netlist, five macro placements judged by their global route. Sign-off's die area 3,968,057 um2.
+   * - 37
+     - As first written, the frame counts shared the reset value of 2,048 with ``REG_QLIMIT`` and ``REG_FREE_COUNT``. After a core reset the count then equals the limit, and every conforming frame is released with cause 2.
+     - serious
+     - The frame counts reset to 0, and the limit and the free count to 2,048.
+     - The ``core_reset`` run at ``cqm_2k``: a reset after 1,500 frames of a fill, every count read at 0 and the limits and the free count at 2,048, then a fill to 2,049 frames and a drain. The bench's register checks judge every count against the frames held.

@@ -412,6 +412,48 @@ Both netlists below come from the same synthesis version, by ``make synth`` and 
 
 The derivative adds 1,169 cells (2.9%), 125 flops and 0.014 mm2 of standard cells (1.8%), nearly all in the queue manager. The 125 flops are the wider per-flow tables and queue limits (80), the write buffers and free caches (32), the pop pipeline (4), the free-list registers (6), the free count, and one capture flop per macro for the wider next field. Synthesis drops the capture flops of the flow and spare bits, which are never read. Each 1024x64 macro is 784.48 x 336.46 um against 784.48 x 191.34 um, so the macros take 0.228 mm2 more. The outline follows from the scan netlist of the derivative's placed trial, as for the base.
 
+Floorplan
+^^^^^^^^^
+
+The scan netlist of the derivative measured 0.908 mm2 of standard cells, 1.7% more than the base's 0.892 mm2 and a little over the 1 to 1.5% that we had estimated. At 51% it needs 0.908 / 0.51 + 1.134 = 2.914 mm2 of L-shaped core. We kept the base's macro stacks: bank 0 with queue macro 0 under it in the northwest corner, bank 1 in the southwest corner, and bank 2 with queue macro 1 on it in the southeast corner. The east stack is now 741.5 um tall, so the band between queue macro 1 and the notch's south edge is what the outline's proportion leaves of the south arm. We took the box at 1.5 to 1, the least that the limits allow, which leaves that band 56 um tall (30 um at 1.6 to 1). The box is 2,441.28 x 1,625.40 um with a notch of 1,220.64 x 812.70 um, 3,968,057 um2 against the ceiling of 4,059,000 um2, and the scan netlist fills it to 51.0%. No growth was needed, because every site stays within 65% on the placed trial.
+
+We judged five macro placements in this outline by the global route of their placed trial, with the flow's own layer adjustments. Each of the others leaves a region that the queue logic fills and that opens onto the rest of the block only through a thin band at a queue macro's pins, and the overflow sits at that band's mouth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Placement of the queue macros (banks as in the base)
+     - Gcells over capacity
+     - Worst 200-um tile
+   * - Queue macro 1 on bank 2, band over it open to cells
+     - 674
+     - 769
+   * - Queue macro 1 from the inner corner eastwards, pins north
+     - 764
+     - 492
+   * - Queue macro 1 from the inner corner, pins south, flush with the notch edge
+     - 617
+     - 326
+   * - Both queue macros in the west column, facing each other across a 128-um parser band
+     - 842
+     - 634
+   * - Queue macro 1 on bank 2, band closed to cells above the capture flops (chosen)
+     - 17
+     - 16
+   * - Base revision, for reference
+     - 30
+     -
+
+The chosen floorplan closes the band over queue macro 1 with a placement blockage above its capture flops' four rows, so that the band carries only that macro's own nets to its open west end, and the backlog pins move to the notch's south edge west of the macro (x = 1,281.60 to 1,587.84 um, 0.96 um apart), over the pocket where the backlog registers now sit. The sites keep the base's rectangles. On the placed trial the scan netlist fills the parser site to 59.0%, the match site to 58.3%, the register bridge band to 58.0% and the queue site to 57.6%.
+
+Early clock of the queue macros
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A 1024x64 read takes about 7.3 ns from clock to output at the slow corner by its Liberty, at the light loads of the capture flops at its pins, and 7.65 ns with the 5% late derate, against up to 7.1 ns for the 512x64. On the placed design with an ideal clock, 5% OCV, the capture flops' scan setup and the uncertainty, the read meets 8.70 ns by 0.456 ns. The tree, its skew bound of 0.25 ns and the setup repair's margin of 0.3 ns would take that and more, so the queue macros hang on an early clock branch, as in the 135 MHz grade. ``make 2k-paths`` derives it at placement from the timer's Liberty figures: the read must keep 0.75 ns, so each macro's clock must come 0.30 ns early. With that offset every enable and address path into the macros keeps at least 2.24 ns (the pointer loop from the capture flops of queue macro 1 to its own address), and the write data and masks at least 4.73 ns.
+
+After the tree, the hook of the 135 MHz grade times every tap above the macro's leaf and takes the latest one that gives the read 0.55 ns of slack, the repair's 0.3 ns and 0.25 ns for the routes. In run 12 it hung queue macro 0 on a ``sg13g2_buf_16`` from a tap 410 um away and queue macro 1 on a ``sg13g2_buf_8`` from a tap 161 um away, 0.352 and 0.349 ns ahead of their capture flops. On the final layout the macros see the clock 0.330 and 0.326 ns ahead at the slow corner, the reads keep +0.638 and +0.603 ns, their capture flops +6.55 ns of hold, and the enables and addresses +2.02 and +2.26 ns (``make 2k-clock-report``).
+
 Verification
 ^^^^^^^^^^^^
 
