@@ -2,33 +2,33 @@
 
 CQM is the upstream service-flow classifier and queue manager of the cable modem chip. It takes the first 64 bytes of every upstream frame from the LAN bridge, classifies the frame against 192 rules into one of 16 service flows, polices it against the flow's token bucket, and queues its descriptor until the upstream burst builder pops it. It is built flat in IHP SG13G2 at 115 MHz, in an L-shaped outline whose northeast quarter is left for the burst builder's frame buffers.
 
-Four levels share the outline and pins: the base revision `cqm`, the peak-rate revision `cqm_peak` with a peak bucket for every flow, the 135 MHz grade `cqm_135` of the base revision, and `cqm_lp`, the base revision with a two-step rule read that draws less power on the sustained workload. The sources hold the RTL of release 1.1, and the other revisions are patches of it in `eco/`.
+Four levels share the outline and pins: the base revision `cqm`, the peak-rate revision `cqm_peak` with a peak bucket for every flow, the 135 MHz grade `cqm_135` of the base revision, and `cqm_lp`, the base revision with a two-step rule read that draws less power on the sustained workload. The fifth, `cqm_2k`, is the base revision with 2,048 descriptors in 1024x64 queue macros, in a larger L of its own. The sources hold the RTL of release 1.1, and the other levels are patches of it in `eco/`.
 
 ![Floorplan of the base revision](doc/layout.png)
 
-The picture is drawn from the final base layout by `make picture`, and `doc/layout_peak.png`, `doc/layout_135.png` and `doc/layout_lp.png` show the other three levels.
+The picture is drawn from the final base layout by `make picture`, and `doc/layout_peak.png`, `doc/layout_135.png`, `doc/layout_lp.png` and `doc/layout_2k.png` show the other four levels.
 
 ## Targets and results
 
-Figures are from run 11 (`runs/12_release_1_3_1.rst`): `make signoff` in one piece from a clean clone of commit `f42ba33` on an empty build folder. Timing is sign-off's worst over both modes and the three corners.
+Figures of the first four levels are from run 11 (`runs/12_release_1_3_1.rst`): `make signoff` in one piece from a clean clone of commit `f42ba33` on an empty build folder. Those of `cqm_2k` are from run 12 (`runs/13_release_1_4.rst`): its layout at commit `d75a5b6` and sign-off of that level alone at commit `SIGNCOMMIT`. Timing is sign-off's worst over both modes and the three corners.
 
-| Target (specification) | `cqm` | `cqm_peak` | `cqm_135` | `cqm_lp` |
-| --- | --- | --- | --- | --- |
-| Core clock 8.70 ns (`cqm_135`: 7.40 ns), control clock 20.0 ns, setup | +1.128 ns | +0.962 ns | +0.350 ns | +1.077 ns |
-| Hold | +0.079 ns | +0.085 ns | +0.077 ns | +0.086 ns |
-| Throughput: 16 cycles a frame or fewer with a full table (bench) | 16.00 | 16.00 | 16.00 | 16.00 |
-| Pop latency at most 5 cycles, a flow every other cycle, one release a cycle (bench) | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 |
-| Lone frame classified 71 cycles after its last beat, 74 at `cqm_lp` (bench: queued 6 cycles later) | 77 cycles | 77 | 77 | 80 |
-| Power on the workload: at most 80.0 mW for `cqm_lp` | 95.1 mW | 95.8 mW | 112.5 mW | 78.1 mW |
-| Utilization of the scan netlist: 51% for the base, about 55% for the peak-rate revision | 50.7% | 54.5% | 50.9% | 53.4% (648 flops more, base outline) |
-| Site density at most 65% (plan) | 58.6% | 63.2% | 59.7% | 61.9% |
-| Clock insertion delay at most 3.0 ns | 2.025 ns | 1.647 ns | 1.856 ns | 2.227 ns |
-| Static IR drop at most 3% | 0.16% | 0.20% | 0.15% | 0.11% |
-| Cells after synthesis (estimates 30,500 and about 33,000) | 40,711 | 44,141 | 40,888 | 42,335 |
-| Port budgets, slew, capacitance, fanout; DRC, LVS, antennas | met, clean | met, clean | met, clean | met, clean |
-| Coverage of lines and branches at least 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants: 26 of 30, 14 of 20 in control (default draw; seed 5) | 30, 20; 28, 19 | 30, 20 | 30, 20 | 30, 20; 27, 20 |
-| Metal-only change of release 1.0 (base), pins and outline of the base (others) | 0 cells added or moved | equal | equal | equal |
+| Target (specification) | `cqm` | `cqm_peak` | `cqm_135` | `cqm_lp` | `cqm_2k` |
+| --- | --- | --- | --- | --- | --- |
+| Core clock 8.70 ns (`cqm_135`: 7.40 ns), control clock 20.0 ns, setup | +1.128 ns | +0.962 ns | +0.350 ns | +1.077 ns | +0.615 ns |
+| Hold | +0.079 ns | +0.085 ns | +0.077 ns | +0.086 ns | +0.088 ns |
+| Throughput: 16 cycles a frame or fewer with a full table (bench) | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 |
+| Pop latency at most 5 cycles, a flow every other cycle, one release a cycle (bench) | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 |
+| Lone frame classified 71 cycles after its last beat, 74 at `cqm_lp` (bench: queued 6 cycles later) | 77 cycles | 77 | 77 | 80 | 77 |
+| Power on the workload: at most 80.0 mW for `cqm_lp` | 95.1 mW | 95.8 mW | 112.5 mW | 78.1 mW | 95.9 mW |
+| Utilization of the scan netlist: 51% for the base, about 55% for the peak-rate revision | 50.7% | 54.5% | 50.9% | 53.4% (648 flops more, base outline) | 51.0% (own outline) |
+| Site density at most 65% (plan) | 58.6% | 63.2% | 59.7% | 61.9% | 59.0% |
+| Clock insertion delay at most 3.0 ns | 2.025 ns | 1.647 ns | 1.856 ns | 2.227 ns | 1.707 ns |
+| Static IR drop at most 3% | 0.16% | 0.20% | 0.15% | 0.11% | 0.11% |
+| Cells after synthesis (estimates 30,500, about 33,000 for the peak rate, about 31,000 for `cqm_2k`) | 40,711 | 44,141 | 40,888 | 42,335 | 41,880 |
+| Port budgets, slew, capacitance, fanout; DRC, LVS, antennas | met, clean | met, clean | met, clean | met, clean | met, clean |
+| Coverage of lines and branches at least 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants: 26 of 30, 14 of 20 in control (default draw; seed 5) | 30, 20; 28, 19 | 30, 20 | 30, 20 | 30, 20; 28, 20 | 30, 20; 28, 19 |
+| Metal-only change of release 1.0 (base), pins and outline of the base (others) | 0 cells added or moved | equal | equal | equal | own outline |
 
 `cqm_lp` keeps the base outline, which the specification's 51% of the base scan netlist fixed. The two-step read adds 648 flops, 392 of them the step-B copy of the held keys, so `cqm_lp` fills that outline to 53.4%, held to 54% by its floorplan check. `make lp-compare` runs `cqm_lp` beside the release-1.1 RTL: in run 11, 415,121 results in 44 runs came in order, each 3 cycles later or 6 within the reach of a stall behind the policer, and the pop port, release channel and backlog bus followed at the same lateness in every run, but for two flows whose policing a refill in those 3 cycles changed, as the interface specification allows.
 
