@@ -1,6 +1,17 @@
 CQM release notes
 =================
 
+Release 1.4, in preparation
+---------------------------
+
+Release 1.4 adds the level ``cqm_2k``, the base revision of release 1.1 with 2,048 descriptors in two 1024x64 queue macros, for the chip variant that keeps about twice as many frames in flight. It is laid out flat at 115 MHz in an L of its own, 2,441.28 x 1,625.40 um, fixed at 51.0% of its measured scan netlist. The four released levels keep their sources, layouts and checksums.
+
+The derivative is a patch of release 1.1 (``eco/depth_2k.patch``) in which every index, pointer and count width follows from the depth. ``REG_FREE_COUNT`` and ``REG_QLIMIT`` reset to 2,048, the frame counts to 0, ``REG_BACKLOG`` reads 22 bits while ``bklg_bytes`` saturates at 2^20 - 1, and ``REG_ID`` reads 0x43514D13. Every port is cycle for cycle that of release 1.1 until one bank of release 1.1 has given out its 512 never-used indices after a reset, and after that each flow's handles, lengths, order and release causes are the same while at most 1,024 descriptors are in use (interface specification, the 2,048-descriptor derivative). The bench takes the depth from the level's design file and gains cases at 2,048 descriptors, with 34 broken copies each one bit narrower that fail it. ``make 2k-compare`` runs the derivative beside release 1.1.
+
+The floorplan keeps the base's macro stacks, closes the band over queue macro 1 to cells, and moves the backlog pins west of that macro. The queue macros hang on an early clock branch, 0.33 ns ahead of their capture flops at the slow corner.
+
+Run 12 (``runs/13_release_1_4.rst``) laid out ``cqm_2k`` at commit ``d75a5b6`` and signed off that level alone: setup +0.615 ns, hold +0.088 ns, 95.9 mW on the workload, 0.11% of drop, 1.707 ns of insertion delay, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20, every own check passing, and a rebuild of the layout in a clean clone gave the same DEF. Not yet done: ``make signoff`` of all five levels in one piece from a clean clone and ``make release`` over the five levels on its layouts, which release 1.4 needs.
+
 Release 1.3.1
 -------------
 

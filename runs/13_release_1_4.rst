@@ -120,3 +120,72 @@ The rest of the flow ran unchanged from the base revision's scripts. After the t
      - workload, core_reset and ctl_reset, no control output unknown after reset
    * - LEF abstract
      - 632 pins and 715 shapes within the L, none above TopMetal1
+
+Sign-off of ``cqm_2k``
+----------------------
+
+``signoff run signoff/cqm_2k.toml`` on that layout at commit ``f5b208c`` passed every check but ``record``, because ``runs/signoff.csv`` had no row for the level yet. The run with ``--record`` at commit ``eaa2427`` wrote the row and gave **SIGNOFF PASS**; its check lines are in ``signoff_cqm_2k.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``cqm_2k``
+     - Limit
+   * - Setup, worst of both modes and three corners
+     - +0.615 ns
+     - 0
+   * - Hold
+     - +0.088 ns
+     - 0
+   * - Power on the workload, typical corner
+     - 95.9 mW
+     - reported
+   * - Static drop, VDD and VSS
+     - 0.11% and 0.09%
+     - 3%
+   * - Die area
+     - 3,968,057 um2
+     - 4,059,000 um2
+   * - Cells after synthesis
+     - 41,880
+     - 62,000
+   * - Coverage, lines and branches
+     - 100% (851 of 851), 100% (419 of 419)
+     - 90%
+   * - Mutants, default draw
+     - 30 of 30, 20 of 20 (mutant 17, a synchronizer stage without reset, proved equivalent and redrawn)
+     - 26 of 30, 14 of 20
+   * - Bench goals
+     - 16.00 cycles a frame, pop latency 5, a flow every 2 cycles, a release a cycle, lone frame 77 cycles
+     - as the base
+   * - Faults
+     - release 1.0's channel and the crossing one edge late and early fail the bench; the four broken copies of the comparison fail it
+     - each must fail
+
+Own checks
+----------
+
+On main after the merges, at commit ``eaa2427``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make 2k-lint``
+     - 10 warnings, each also given by release 1.1
+   * - ``make 2k-bench-depth``
+     - the derivative with the bench built for 1,024 and the base with the bench built for 2,048 each fail 12 of 12 runs (``free count 1024, expected 2048 of 2048 descriptors with 0 frames held``)
+   * - ``make 2k-bench-indices``
+     - the limits run uses all 1,024 words of both banks and reuses the upper halves through the free lists
+   * - ``make 2k-bench-faults``
+     - all 34 broken copies fail the bench (release 1.0's channel among them), 5 caught by the limits run alone and 5 by the queues run alone
+   * - ``make 2k-compare``
+     - 44 runs, 19,931,755 core cycles; 4,896,927 cycles and 2,130,138 control edges compared cycle for cycle; after the boundary 717,267 decisions, 429,224 pops, 270,964 releases and 233,654 acknowledges in order; 247 frames decided apart for a reason that each design's inputs show (34 classified next to a table change, 14 policed, 199 at a queue limit); the bench's limits run cut at cycle 20,559, where more than 1,024 descriptors are in use
+   * - ``make 2k-compare-self``, ``make 2k-compare-fault``
+     - release 1.1 against itself equal in 16 runs; the four broken copies differ in 16, 4, 5 and 16 runs
+   * - ``make 2k-check-frozen``
+     - the DEF of a rebuild from a clean clone of commit ``e41149a`` equals the run-12 DEF
+
+The comparison's boundary is earlier than the plan first said. Once a bank of release 1.1 has given out its 512 never-used indices, its next allocation takes the other bank, and its free caches may read the free list back; either changes how its write buffers fill. In the short form's runs these two events came in either order, one cycle to some hundred cycles apart, and always after the 512th index was given out. The comparison ends the cycle-equal phase at the earlier of the two and prints the cycle of the 512th index, and nothing differed before either. The interface specification and the design review (row 34) give the 512th index as the boundary.

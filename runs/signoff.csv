@@ -41,6 +41,27 @@ cqm_135,setup_slack_ns,0.350126
 cqm_135,synth_cells,40888
 cqm_135,timed_endpoints,48206
 cqm_135,wire_length_um,5.22521e+06
+cqm_2k,bench_frame_cycles,16
+cqm_2k,bench_frame_cycles_commits,16.31
+cqm_2k,bench_lone_frame_cycles,77
+cqm_2k,bench_pop_latency_cycles,5
+cqm_2k,bench_pop_spacing_cycles,2
+cqm_2k,bench_release_spacing_cycles,1
+cqm_2k,bench_stream_end_ns,350079
+cqm_2k,bench_stream_start_ns,305535
+cqm_2k,cell_area_um2,1.03492e+06
+cqm_2k,core_area_um2,3.90641e+06
+cqm_2k,die_area_um2,3.96806e+06
+cqm_2k,excepted_endpoints,8942
+cqm_2k,exceptions,10
+cqm_2k,hold_slack_ns,0.088436
+cqm_2k,max_delays_ns,8.7
+cqm_2k,period_ns,8.7
+cqm_2k,power_mw,95.8986
+cqm_2k,setup_slack_ns,0.61505
+cqm_2k,synth_cells,41880
+cqm_2k,timed_endpoints,48884
+cqm_2k,wire_length_um,5.00983e+06
 cqm_lp,bench_frame_cycles,16
 cqm_lp,bench_frame_cycles_commits,16.31
 cqm_lp,bench_lone_frame_cycles,80

@@ -10,7 +10,7 @@ The picture is drawn from the final base layout by `make picture`, and `doc/layo
 
 ## Targets and results
 
-Figures of the first four levels are from run 11 (`runs/12_release_1_3_1.rst`): `make signoff` in one piece from a clean clone of commit `f42ba33` on an empty build folder. Those of `cqm_2k` are from run 12 (`runs/13_release_1_4.rst`): its layout at commit `d75a5b6` and sign-off of that level alone at commit `SIGNCOMMIT`. Timing is sign-off's worst over both modes and the three corners.
+Figures of the first four levels are from run 11 (`runs/12_release_1_3_1.rst`): `make signoff` in one piece from a clean clone of commit `f42ba33` on an empty build folder. Those of `cqm_2k` are from run 12 (`runs/13_release_1_4.rst`): its layout at commit `d75a5b6` and sign-off of that level alone at commit `eaa2427`. Timing is sign-off's worst over both modes and the three corners.
 
 | Target (specification) | `cqm` | `cqm_peak` | `cqm_135` | `cqm_lp` | `cqm_2k` |
 | --- | --- | --- | --- | --- | --- |
@@ -34,15 +34,17 @@ Figures of the first four levels are from run 11 (`runs/12_release_1_3_1.rst`): 
 
 ## Status
 
-Closed in run 11: all four levels give **SIGNOFF PASS** with every own check and the checksums of the four handed-off DEFs (the rebuilt release-1.0 base, the release-1.1 peak-rate revision, the release-1.2 grade and the release-1.3 `cqm_lp`), and `make release` over the four levels on those layouts gives **RELEASE PASSED** (record 23 of 23 at each). Check lines are in `runs/signoff_*.txt` and `runs/release_*.txt`. No item is pending.
+Closed in run 11: the four released levels give **SIGNOFF PASS** with every own check and the checksums of their handed-off DEFs (the rebuilt release-1.0 base, the release-1.1 peak-rate revision, the release-1.2 grade and the release-1.3 `cqm_lp`), and `make release` over them gives **RELEASE PASSED** (record 23 of 23 at each). Check lines are in `runs/signoff_*.txt` and `runs/release_*.txt`. No item is pending.
+
+Release 1.4 is in preparation. In run 12 `cqm_2k` gives **SIGNOFF PASS** in a sign-off run of its own, every own check of the derivative passes, and a rebuild of its layout in a clean clone gives the DEF whose checksum `eco/depth_2k_1_4.sha256` holds. `make 2k-compare` finds the derivative equal to release 1.1 by the interface specification's rules over 44 runs. Not yet run: `make signoff` of all five levels in one piece and `make release` over the five, which release 1.4 needs.
 
 Open, none of them a sign-off item:
 
+- The derivative equals release 1.1 cycle for cycle only until one bank of release 1.1 has given out its 512 never-used indices after a reset, earlier than the first read of a free list that the plan first named. After that, four outcomes that timing alone decides can differ (interface specification), and `make 2k-compare` lists each such frame with its reason.
 - `cqm_lp` classifies 3 cycles later than the base, 6 cycles later after a stall of 50 cycles or more behind the policer, and a refill of a flow's bucket in those 3 cycles can police a frame differently (interface specification, Classification). `make lp-compare` lists the policer run's two such flows as spans.
-- At seed 5, mutant 11 of `cqm_lp` (bank 0's macro-1 capture clocked in every cycle) stays undecided by sign-off's proof on a busy machine, which judged it equivalent in an earlier run (`runs/12_release_1_3_1.rst`).
 - A table whose every rule survives step A and uses addresses and ports draws 97.6 mW at `cqm_lp`, by our own run (`make lp-worst-power`), not by sign-off.
-- The netlists are 33% (base), 34% (peak and grade) and 39% (`cqm_lp`) over the specification's cell estimates (`runs/01_first_synthesis.rst`).
-- Some mutants of the seeded draws change no output that any test can see (`runs/05_mutant_draws.rst`, `runs/12_release_1_3_1.rst`).
+- The netlists are 33% (base), 34% (peak and grade), 35% (`cqm_2k`) and 39% (`cqm_lp`) over the specification's cell estimates (`runs/01_first_synthesis.rst`).
+- Some mutants of the seeded draws change no output that any test can see (`runs/05_mutant_draws.rst`, `runs/12_release_1_3_1.rst`). At seed 5, mutant 11 of `cqm_lp`, undecided on a busy machine in run 11, was proved equivalent on an idle one (`runs/13_release_1_4.rst`).
 - The peak-rate layout of release 1.1 meets setup by 0.962 ns, against 1.189 ns in release 1.0.
 - The drop analysis rests on assumed TopMetal2 feed points every 150 um, and DRC and LVS take the SRAMs as the kit's black boxes (`doc/integration.rst`).
 
@@ -52,9 +54,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the generated cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes every level's layout flow through placement with its floorplan, scan, equivalence and early sign-off checks, runs the bench at each level's clock and classification latency, and runs the short comparison of `cqm_lp` with release 1.1. In a clean clone of commit `f42ba33` with an empty HOME, `.ci/run` passed in 20 minutes 5 seconds, beside run 11's layout steps.
+It checks the generated cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes every level's layout flow through placement with its floorplan, scan, equivalence and early sign-off checks, runs the bench at each level's clock, classification latency and depth, and runs the short comparisons of `cqm_lp` and `cqm_2k` with release 1.1. In a clean clone of commit `CICOMMIT` with an empty HOME, `.ci/run` passed in CITIME.
 
-`make signoff` builds all four levels from a clean checkout and runs the sign-off command and the project's own checks on each, and `make release` runs the release bars on those layouts. `doc/building.rst` lists the other make targets, the tools that the project needs and how the bench takes each level's clock periods and classification latency.
+`make signoff` builds all five levels from a clean checkout and runs the sign-off command and the project's own checks on each, and `make release` runs the release bars on those layouts. `doc/building.rst` lists the other make targets, the tools that the project needs and how the bench takes each level's clock periods and classification latency.
 
 The project needs the sign-off command `signoff` (configured in `signoff/`), OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, KLayout, Verilator, ngspice and Python 3. Synthesis, place and route, simulation and equivalence run on the tools that `tools/README.rst` lists with their versions and steps.
 
@@ -65,11 +67,11 @@ The project needs the sign-off command `signoff` (configured in `signoff/`), Ope
 | `rtl/` | SystemVerilog RTL of release 1.1, one module per file |
 | `tb/`, `tests/cases/`, `tests/faults/` | self-checking testbench, the cases written by the reference model, and broken copies for the fault runs |
 | `model/` | Python reference model, case generator, Murphi models |
-| `designs/` | design files of the four levels for the sign-off command and the bench |
+| `designs/` | design files of the five levels for the sign-off command and the bench |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow, at 115 MHz and for the 135 MHz grade |
 | `flow/` | floorplan, grid, scan, spare-cell, clock-tree, decap, routing, repair and view scripts |
 | `scripts/` | the project's own checks |
-| `eco/` | patches of the other revisions, the metal-only change of release 1.1, the `cqm_lp` comparison and their make targets |
+| `eco/` | patches of the other levels, the metal-only change of release 1.1, the comparisons with release 1.1 and their make targets |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | plan (specification), interface, integration notes, design review, building, release notes |
 | `runs/` | run table and records |
@@ -79,6 +81,7 @@ The project needs the sign-off command `signoff` (configured in `signoff/`), Ope
 
 `doc/releases.rst` gives the changes, figures and open items of each release. The repository keeps no tags.
 
+- Release 1.4, in preparation, adds `cqm_2k` (run 12).
 - Release 1.3.1 (the commit that records run 11, whose sign-off ran at commit `f42ba33`) completes the bench for the two-step read and signs off all four levels in one run.
 - Release 1.3 (the commit that records run 10) adds `cqm_lp` at 78.1 mW on the workload.
 - Release 1.2.1 (the commit that records run 9) signs off the 135 MHz grade.
