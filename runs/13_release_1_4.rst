@@ -189,3 +189,16 @@ On main after the merges, at commit ``eaa2427``:
      - the DEF of a rebuild from a clean clone of commit ``e41149a`` equals the run-12 DEF
 
 The comparison's boundary is earlier than the plan first said. Once a bank of release 1.1 has given out its 512 never-used indices, its next allocation takes the other bank, and its free caches may read the free list back; either changes how its write buffers fill. In the short form's runs these two events came in either order, one cycle to some hundred cycles apart, and always after the 512th index was given out. The comparison ends the cycle-equal phase at the earlier of the two and prints the cycle of the 512th index, and nothing differed before either. The interface specification and the design review (row 34) give the 512th index as the boundary.
+
+Mutant draws
+------------
+
+Our own draw at seed 5 at ``cqm_2k`` (``signoff run signoff/cqm_2k.toml --only mutants --seed 5 -j 7`` at commit ``d94111f``) caught 28 of 30 and 19 of 20. The three survivors are those of the base revision at the same seed, in logic that the derivative leaves as it is, and ``runs/05_mutant_draws.rst`` gives why no output shows them:
+
+.. code-block:: text
+
+   note: survivor 1 (all): cqm_queue_wbuf.sv:58: 'lookup_valid && COUNT_BITS'(i) < count' stuck at 0 [...] u_queue.g_macro[1].u_wbuf.match
+   note: survivor 2 (all): cqm_pass_ctrl.sv:188: u_pass.first_read is never reset
+   note: survivor 93 (control): cqm_pass_ctrl.sv:188: u_pass.last_capture is never reset
+
+At seed 5, mutant 11 of ``cqm_lp`` (``u_bank0.read1_q`` stuck at 1) was left undecided by sign-off's proof in run 11, on a machine that ran other jobs, and so counted as a survivor. We ran that draw again (``signoff run signoff/cqm_lp.toml --only mutants --seed 5 -j 7`` at commit ``f5b208c``) with nothing else running, the load average at 0.04 when it started. The proof decided mutant 11 equivalent, and the draw caught 28 of 30 and 20 of 20, its two survivors (2 and 20) those of ``runs/12_release_1_3_1.rst``.
