@@ -10,7 +10,7 @@ The derivative is a patch of release 1.1 (``eco/depth_2k.patch``) in which every
 
 The floorplan keeps the base's macro stacks, closes the band over queue macro 1 to cells, and moves the backlog pins west of that macro. The queue macros hang on an early clock branch, 0.33 ns ahead of their capture flops at the slow corner.
 
-Run 12 (``runs/13_release_1_4.rst``) laid out ``cqm_2k`` at commit ``d75a5b6`` and signed off that level alone: setup +0.615 ns, hold +0.088 ns, 95.9 mW on the workload, 0.11% of drop, 1.707 ns of insertion delay, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20, every own check passing, and a rebuild of the layout in a clean clone gave the same DEF. Not yet done: ``make signoff`` of all five levels in one piece from a clean clone and ``make release`` over the five levels on its layouts, which release 1.4 needs.
+Run 12 (``runs/13_release_1_4.rst``) laid out ``cqm_2k`` at commit ``d75a5b6`` and signed off that level alone: setup +0.615 ns, hold +0.088 ns, 95.9 mW on the workload, 0.11% of drop, 1.707 ns of insertion delay, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20, every own check passing, and a rebuild of the layout in a clean clone gave the same DEF. The release bars pass at ``cqm_2k`` too, with the record 23 of 23. Not yet done: ``make signoff`` of all five levels in one piece from a clean clone and ``make release`` over the five levels on its layouts, which release 1.4 needs.
 
 Release 1.3.1
 -------------

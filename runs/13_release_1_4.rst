@@ -124,7 +124,7 @@ The rest of the flow ran unchanged from the base revision's scripts. After the t
 Sign-off of ``cqm_2k``
 ----------------------
 
-``signoff run signoff/cqm_2k.toml`` on that layout at commit ``f5b208c`` passed every check but ``record``, because ``runs/signoff.csv`` had no row for the level yet. The run with ``--record`` at commit ``eaa2427`` wrote the row and gave **SIGNOFF PASS**; its check lines are in ``signoff_cqm_2k.txt``.
+``signoff run signoff/cqm_2k.toml`` on that layout at commit ``f5b208c`` passed every check but ``record``, because ``runs/signoff.csv`` had no row for the level yet. The run with ``--record`` at commit ``eaa2427`` wrote the row and gave **SIGNOFF PASS**, and the run with ``--release`` at commit ``d94111f`` gave **SIGNOFF PASS** under the release bars, its record 23 of 23 within 2%. Their check lines are in ``signoff_cqm_2k.txt`` and ``release_cqm_2k.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -36,7 +36,7 @@ Figures of the first four levels are from run 11 (`runs/12_release_1_3_1.rst`): 
 
 Closed in run 11: the four released levels give **SIGNOFF PASS** with every own check and the checksums of their handed-off DEFs (the rebuilt release-1.0 base, the release-1.1 peak-rate revision, the release-1.2 grade and the release-1.3 `cqm_lp`), and `make release` over them gives **RELEASE PASSED** (record 23 of 23 at each). Check lines are in `runs/signoff_*.txt` and `runs/release_*.txt`. No item is pending.
 
-Release 1.4 is in preparation. In run 12 `cqm_2k` gives **SIGNOFF PASS** in a sign-off run of its own, every own check of the derivative passes, and a rebuild of its layout in a clean clone gives the DEF whose checksum `eco/depth_2k_1_4.sha256` holds. `make 2k-compare` finds the derivative equal to release 1.1 by the interface specification's rules over 44 runs. Not yet run: `make signoff` of all five levels in one piece and `make release` over the five, which release 1.4 needs.
+Release 1.4 is in preparation. In run 12 `cqm_2k` gives **SIGNOFF PASS** in a sign-off run of its own and under the release bars (record 23 of 23), every own check of the derivative passes, and a rebuild of its layout in a clean clone gives the DEF whose checksum `eco/depth_2k_1_4.sha256` holds. `make 2k-compare` finds the derivative equal to release 1.1 by the interface specification's rules over 44 runs. Not yet run: `make signoff` of all five levels in one piece and `make release` over the five, which release 1.4 needs.
 
 Open, none of them a sign-off item:
 
