@@ -100,9 +100,22 @@ ci-2k: 2k-src
 	$(MAKE) --no-print-directory 2k-bench 2k-bench-depth 2k-compare-short
 
 # The function checks and the four flows are independent, so they run side by
-# side, each with its own log kept together.
+# side, three at a time, each in a make of its own with its own log. A shared
+# job server would let the layout flow start a stage before the one it reads.
+CI_PARTS := cases-check ci-function flow-ci ci-g135 ci-lp ci-2k
+CI_LOGS := $(BUILD)/ci
+
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j3 cases-check ci-function flow-ci ci-g135 ci-lp ci-2k
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	printf '%s\n' $(CI_PARTS) | xargs -P 3 -I PART \
+	  sh -c '$(MAKE) --no-print-directory PART > $(CI_LOGS)/PART.log 2>&1; echo $$? > $(CI_LOGS)/PART.status'
+	@failed=""; \
+	for part in $(CI_PARTS); do \
+	  echo "=== $$part"; cat $(CI_LOGS)/$$part.log; \
+	  [ "$$(cat $(CI_LOGS)/$$part.status 2> /dev/null)" = 0 ] || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; \
+	echo "CI PASSED: $(CI_PARTS)"
 
 # Every level from a clean checkout to GDS and views, the sign-off command on
 # each, and the project's own checks. The four layouts are built side by
