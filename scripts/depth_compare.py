@@ -4,12 +4,10 @@
 import argparse
 import collections
 import concurrent.futures
-import hashlib
 import json
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
 import time
 
@@ -737,71 +735,6 @@ def renamed_copy(source, target):
     return [str(package)] + [str(p) for p in copies if p != package]
 
 
-class Runner:
-    def __init__(self, args):
-        self.root = pathlib.Path(args.root).resolve()
-        self.work = pathlib.Path(args.work).resolve()
-        self.threads = args.threads
-        models = pathlib.Path(args.pdk_root) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-        self.models = [str(models / name) for name in (
-            "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-            "RM_IHPSG13_1P_512x64_c2_bm_bist.v", "RM_IHPSG13_1P_1024x64_c2_bm_bist.v")]
-        self.models.append(str(self.root / "tb/sg13g2_slgcp_1.v"))
-        for path in self.models:
-            if not pathlib.Path(path).exists():
-                raise SystemExit(f"DEPTH COMPARE FAIL: {path} missing")
-
-    def rtl(self, folder):
-        folder = pathlib.Path(folder).resolve()
-        files = sorted(folder.glob("*.sv"))
-        package = folder / "cqm_pkg.sv"
-        if package not in files:
-            raise SystemExit(f"DEPTH COMPARE FAIL: no RTL in {folder}")
-        return [str(package)] + [str(f) for f in files if f != package]
-
-    def build(self, name, top, sources, include=None, defines=()):
-        """One simulator, rebuilt only when a source or the command changed."""
-        folder = self.work / "sim" / name
-        command = ["verilator", "--binary", "--timing", "-j", str(self.threads), "--timescale", "1ns/1ps",
-                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "+define+FUNCTIONAL"]
-        command += [f"+define+{define}" for define in defines]
-        command += ["--top-module", top, "--Mdir", str(folder), "-o", "sim"]
-        if include:
-            command.append(f"-I{include}")
-        command += self.models + sources
-        digest = hashlib.sha256(" ".join(command).encode())
-        for path in self.models + sources + ([str(p) for p in pathlib.Path(include).glob("*.svh")] if include else []):
-            digest.update(pathlib.Path(path).read_bytes())
-        stamp = folder / "sources.sha256"
-        if (folder / "sim").exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
-            return folder / "sim"
-        if folder.exists():
-            shutil.rmtree(folder)
-        folder.mkdir(parents=True)
-        start = time.time()
-        with open(folder.with_suffix(".log"), "w") as log:
-            done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=self.root)
-        if done.returncode != 0:
-            raise SystemExit(f"DEPTH COMPARE FAIL: build of {name} failed, see {folder.with_suffix('.log')}")
-        stamp.write_text(digest.hexdigest())
-        print(f"built {name} in {time.time() - start:.0f} s")
-        return folder / "sim"
-
-    def simulate(self, sim, arguments, log, timeout):
-        with open(log, "w") as out:
-            try:
-                done = subprocess.run([str(sim)] + arguments, stdout=out, stderr=subprocess.STDOUT,
-                                      cwd=self.work, timeout=timeout)
-            except subprocess.TimeoutExpired:
-                return f"timed out after {timeout} s"
-        if done.returncode != 0:
-            return f"exit code {done.returncode}"
-        text = pathlib.Path(log).read_text()
-        if "DEPTH COMPARE:" in text:
-            return next(line for line in text.splitlines() if "DEPTH COMPARE:" in line)
-        return None
-
-
 LATENCY_GROUPS = [(5, 5), (6, 6), (7, 7), (8, 8), (9, 16), (17, 64), (65, 256), (257, 1 << 30)]
 
 FORMS = {
@@ -830,24 +763,13 @@ def span_text(span):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--root", default=".")
+    common.comparison_arguments(parser)
     parser.add_argument("--derivative-rtl", required=True, help="RTL folder of the cqm_2k copy")
     parser.add_argument("--base-rtl", default=None, help="RTL folder of release 1.1 (default rtl/)")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--pdk-root", required=True)
-    parser.add_argument("--form", choices=sorted(FORMS), default="short")
-    parser.add_argument("--seeds", type=int, default=None)
     parser.add_argument("--bench-runs", default=",".join(BENCH_RUNS), help="comma-separated, or none")
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--expect-fail", action="store_true",
-                        help="a broken copy: pass only when the comparison finds a difference")
     args = parser.parse_args()
-    if args.threads > 4:
-        raise SystemExit("DEPTH COMPARE FAIL: at most 4 threads")
-    runner = Runner(args)
+    runner = common.Runner(args, "DEPTH COMPARE", ("64x64", "512x64", "1024x64"))
     work = runner.work
-    for folder in ("traces", "logs", "schedules"):
-        (work / folder).mkdir(parents=True, exist_ok=True)
     started = time.time()
 
     probe = str(runner.root / "scripts/depth_compare_probe.sv")
@@ -855,10 +777,11 @@ def main():
     base_rtl = runner.rtl(args.base_rtl or runner.root / "rtl")
     derivative_rtl = renamed_copy(args.derivative_rtl, work / "derivative_rtl")
     base_design = json.loads((runner.root / "designs/cqm.json").read_text())
+    scripts = str(runner.root / "scripts")
     record_sim = runner.build("record", "cqm_tb", base_rtl + [probe, str(runner.root / "tb/cqm_tb.sv")],
-                              include=str(runner.root / "tb"),
+                              includes=[str(runner.root / "tb"), scripts],
                               defines=list(base_design["bench"]["defines"]) + ["DEPTH_COMPARE_RECORD"])
-    pair_sim = runner.build("pair", "depth_compare_tb", base_rtl + derivative_rtl + [probe, top])
+    pair_sim = runner.build("pair", "depth_compare_tb", base_rtl + derivative_rtl + [probe, top], includes=[scripts])
 
     seeds, segments, fill, churn, rules = FORMS[args.form]
     if args.seeds is not None:
@@ -871,13 +794,7 @@ def main():
     def bench_run(run):
         trace = work / "traces" / run
         log = work / "logs" / run
-        problem = runner.simulate(record_sim, [f"+test={run}", f"+cases={runner.root / 'tests/cases'}",
-                                               f"+record_trace={trace}", f"+event_log={log}"],
-                                  work / "logs" / f"{run}.bench", 600)
-        text = (work / "logs" / f"{run}.bench").read_text()
-        verdicts = [line for line in text.splitlines() if not line.startswith("- ")]
-        if problem is None and (not verdicts or verdicts[-1] != "BENCH PASS"):
-            problem = "the bench did not pass on release 1.1"
+        problem, _ = runner.record_bench(record_sim, run, [f"+record_trace={trace}", f"+event_log={log}"])
         if problem:
             return run, f"recording: {problem}", None
         problem = runner.simulate(pair_sim, [f"+replay={trace}", f"+event_log={log}"], work / "logs" / f"{run}.out", 1800)
@@ -1001,28 +918,11 @@ def main():
               f"{totals['random resets']} resets")
 
     elapsed = time.time() - started
-    for failure in failures:
-        print(f"problem: {failure}")
     if not judged:
         failures.append("no run was judged")
-        print(f"problem: {failures[-1]}")
     elif not totals["order spans"]:
         failures.append("no span reached the point where release 1.1 runs out of never-used indices")
-        print(f"problem: {failures[-1]}")
-    if args.expect_fail:
-        if failures:
-            print(f"DEPTH COMPARE FAULT FAIL: the run itself failed ({len(failures)} problems), no verdict on the copy")
-            return 1
-        if mismatches:
-            print(f"DEPTH COMPARE FAULT PASS: the broken copy differs from release 1.1 in {mismatches} runs ({elapsed:.0f} s)")
-            return 0
-        print(f"DEPTH COMPARE FAULT FAIL: the broken copy matched release 1.1 in every run ({elapsed:.0f} s)")
-        return 1
-    if failures or mismatches:
-        print(f"DEPTH COMPARE FAIL: {mismatches} runs differ, {len(failures)} problems ({elapsed:.0f} s)")
-        return 1
-    print(f"DEPTH COMPARE PASS: {judged} runs ({elapsed:.0f} s)")
-    return 0
+    return common.report_verdict(runner.label, failures, mismatches, args.expect_fail, elapsed, f"{judged} runs", "the copy")
 
 
 if __name__ == "__main__":

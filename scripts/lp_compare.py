@@ -1144,39 +1144,45 @@ def normal(value):
 # builds and runs
 
 class Runner:
-    def __init__(self, args):
-        self.args = args
+    """Simulator builds and runs of one comparison, whose failure messages begin with label."""
+
+    def __init__(self, args, label="LP COMPARE", memories=("64x64", "512x64")):
+        if args.threads > 4:
+            raise SystemExit(f"{label} FAIL: at most 4 threads")
+        self.label = label
         self.root = pathlib.Path(args.root).resolve()
         self.work = pathlib.Path(args.work).resolve()
         self.threads = args.threads
+        for folder in ("traces", "logs", "schedules"):
+            (self.work / folder).mkdir(parents=True, exist_ok=True)
         models = pathlib.Path(args.pdk_root) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-        self.models = [str(models / name) for name in (
-            "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-            "RM_IHPSG13_1P_512x64_c2_bm_bist.v")] + [str(self.root / "tb/sg13g2_slgcp_1.v")]
+        self.models = [str(models / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
+        self.models += [str(models / f"RM_IHPSG13_1P_{size}_c2_bm_bist.v") for size in memories]
+        self.models.append(str(self.root / "tb/sg13g2_slgcp_1.v"))
         for path in self.models:
             if not os.path.exists(path):
-                raise SystemExit(f"LP COMPARE FAIL: {path} missing")
+                raise SystemExit(f"{label} FAIL: {path} missing")
 
     def rtl(self, folder):
         folder = pathlib.Path(folder).resolve()
         files = sorted(folder.glob("*.sv"))
         package = folder / "cqm_pkg.sv"
         if package not in files:
-            raise SystemExit(f"LP COMPARE FAIL: no RTL in {folder}")
+            raise SystemExit(f"{self.label} FAIL: no RTL in {folder}")
         return [str(package)] + [str(f) for f in files if f != package]
 
-    def build(self, name, top, sources, include=None, defines=()):
+    def build(self, name, top, sources, includes=(), defines=()):
         """One simulator, rebuilt only when a source or the command changed."""
         folder = self.work / "sim" / name
         command = ["verilator", "--binary", "--timing", "-j", str(self.threads), "--timescale", "1ns/1ps",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "+define+FUNCTIONAL"]
         command += [f"+define+{define}" for define in defines]
         command += ["--top-module", top, "--Mdir", str(folder), "-o", "sim"]
-        if include:
-            command.append(f"-I{include}")
+        command += [f"-I{include}" for include in includes]
         command += self.models + sources
         digest = hashlib.sha256(" ".join(command).encode())
-        for path in self.models + sources + ([str(p) for p in pathlib.Path(include).glob("*.svh")] if include else []):
+        headers = [str(path) for include in includes for path in sorted(pathlib.Path(include).glob("*.svh"))]
+        for path in self.models + sources + headers:
             digest.update(pathlib.Path(path).read_bytes())
         stamp = folder / "sources.sha256"
         if (folder / "sim").exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
@@ -1188,7 +1194,7 @@ class Runner:
         with open(folder.with_suffix(".log"), "w") as log:
             done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=self.root)
         if done.returncode != 0:
-            raise SystemExit(f"LP COMPARE FAIL: build of {name} failed, see {folder.with_suffix('.log')}")
+            raise SystemExit(f"{self.label} FAIL: build of {name} failed, see {folder.with_suffix('.log')}")
         stamp.write_text(digest.hexdigest())
         print(f"built {name} in {time.time() - start:.0f} s")
         return folder / "sim"
@@ -1203,34 +1209,66 @@ class Runner:
         if done.returncode != 0:
             return f"exit code {done.returncode}"
         text = pathlib.Path(log).read_text()
-        if "LP COMPARE:" in text:
-            return next(line for line in text.splitlines() if "LP COMPARE:" in line)
+        if f"{self.label}:" in text:
+            return next(line for line in text.splitlines() if f"{self.label}:" in line)
         return None
 
+    def record_bench(self, sim, run, arguments):
+        """One of the bench's runs on release 1.1 with the probe's arguments: the problem or None, and
+        the bench's log."""
+        log = self.work / "logs" / f"{run}.bench"
+        problem = self.simulate(sim, [f"+test={run}", f"+cases={self.root / 'tests/cases'}"] + arguments, log, 600)
+        text = log.read_text()
+        verdicts = [line for line in text.splitlines() if not line.startswith("- ")]
+        if problem is None and (not verdicts or verdicts[-1] != "BENCH PASS"):
+            problem = "the bench did not pass on release 1.1"
+        return problem, text
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+
+def comparison_arguments(parser):
+    """Options that every comparison takes."""
     parser.add_argument("--root", default=".")
-    parser.add_argument("--lp-rtl", required=True, help="RTL folder of the cqm_lp copy")
     parser.add_argument("--work", required=True)
     parser.add_argument("--pdk-root", required=True)
-    parser.add_argument("--offset", type=int, default=3, help="cycles by which cqm_lp classifies later")
-    parser.add_argument("--readback-offset", type=int, default=None,
-                        help="cycles by which a read-back finishes later (default offset - 1)")
     parser.add_argument("--form", choices=["short", "full"], default="short")
     parser.add_argument("--seeds", type=int, default=None)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--expect-fail", action="store_true",
-                        help="a broken copy: pass only when the comparison finds a mismatch")
+                        help="a broken copy: pass only when the comparison finds a difference")
+
+
+def report_verdict(label, failures, mismatches, expect_fail, elapsed, passed, copy="the broken copy"):
+    """The problems and the verdict line; the exit code."""
+    for failure in failures:
+        print(f"problem: {failure}")
+    if expect_fail:
+        if failures:
+            print(f"{label} FAULT FAIL: the run itself failed ({len(failures)} problems), no verdict on {copy}")
+            return 1
+        if mismatches:
+            print(f"{label} FAULT PASS: the broken copy differs from release 1.1 in {mismatches} runs ({elapsed:.0f} s)")
+            return 0
+        print(f"{label} FAULT FAIL: the broken copy matched release 1.1 in every run ({elapsed:.0f} s)")
+        return 1
+    if failures or mismatches:
+        print(f"{label} FAIL: {mismatches} runs differ, {len(failures)} problems ({elapsed:.0f} s)")
+        return 1
+    print(f"{label} PASS: {passed} ({elapsed:.0f} s)")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    comparison_arguments(parser)
+    parser.add_argument("--lp-rtl", required=True, help="RTL folder of the cqm_lp copy")
+    parser.add_argument("--offset", type=int, default=3, help="cycles by which cqm_lp classifies later")
+    parser.add_argument("--readback-offset", type=int, default=None,
+                        help="cycles by which a read-back finishes later (default offset - 1)")
     args = parser.parse_args()
-    if args.threads > 4:
-        raise SystemExit("LP COMPARE FAIL: at most 4 threads")
     k = args.offset
     readback_offset = args.readback_offset if args.readback_offset is not None else max(k - 1, 0)
     runner = Runner(args)
     work = runner.work
-    for folder in ("traces", "logs", "schedules"):
-        (work / folder).mkdir(parents=True, exist_ok=True)
     started = time.time()
 
     probe = str(runner.root / "scripts/lp_compare_probe.sv")
@@ -1238,10 +1276,12 @@ def main():
     reference_rtl = runner.rtl(runner.root / "rtl")
     # the bench as the base revision's design file builds it
     base_design = json.loads((runner.root / "designs/cqm.json").read_text())
+    scripts = str(runner.root / "scripts")
     record_sim = runner.build("record", "cqm_tb", reference_rtl + [probe, str(runner.root / "tb/cqm_tb.sv")],
-                              include=str(runner.root / "tb"), defines=base_design["bench"]["defines"])
-    reference_sim = runner.build("reference", "lp_compare_tb", reference_rtl + [probe, harness])
-    candidate_sim = runner.build("candidate", "lp_compare_tb", runner.rtl(args.lp_rtl) + [probe, harness])
+                              includes=[str(runner.root / "tb"), scripts], defines=base_design["bench"]["defines"])
+    reference_sim = runner.build("reference", "lp_compare_tb", reference_rtl + [probe, harness], includes=[scripts])
+    candidate_sim = runner.build("candidate", "lp_compare_tb", runner.rtl(args.lp_rtl) + [probe, harness],
+                                 includes=[scripts])
 
     if args.form == "short":
         seeds = args.seeds if args.seeds is not None else 2
@@ -1254,14 +1294,8 @@ def main():
 
     # recordings: the bench's runs on release 1.1, and the random runs driven on release 1.1
     def record_bench(run):
-        trace = work / "traces" / run
-        problem = runner.simulate(record_sim, [f"+test={run}", f"+cases={runner.root / 'tests/cases'}",
-                                               f"+compare_trace={trace}", f"+compare_log={work / 'logs' / (run + '.rec')}"],
-                                  work / "logs" / f"{run}.bench", 600)
-        text = (work / "logs" / f"{run}.bench").read_text()
-        verdicts = [line for line in text.splitlines() if not line.startswith("- ")]
-        if problem is None and (not verdicts or verdicts[-1] != "BENCH PASS"):
-            problem = "the bench did not pass on release 1.1"
+        problem, text = runner.record_bench(record_sim, run, [f"+compare_trace={work / 'traces' / run}",
+                                                              f"+compare_log={work / 'logs' / (run + '.rec')}"])
         window = None
         found = re.findall(r"FIGURE stream_(start|end)_ns ([0-9.]+)", text)
         if found:
@@ -1460,25 +1494,8 @@ def main():
     if "workload" in comparisons:
         reads_report(comparisons["workload"])
 
-    elapsed = time.time() - started
-    verdict_fail = failures or mismatches
-    for failure in failures:
-        print(f"problem: {failure}")
-    if args.expect_fail:
-        if failures:
-            print(f"LP COMPARE FAULT FAIL: the run itself failed ({len(failures)} problems), no verdict on the broken copy")
-            return 1
-        if mismatches:
-            print(f"LP COMPARE FAULT PASS: the broken copy differs from release 1.1 in {mismatches} runs ({elapsed:.0f} s)")
-            return 0
-        print(f"LP COMPARE FAULT FAIL: the broken copy matched release 1.1 in every run ({elapsed:.0f} s)")
-        return 1
-    if verdict_fail:
-        print(f"LP COMPARE FAIL: {mismatches} runs differ, {len(failures)} problems ({elapsed:.0f} s)")
-        return 1
-    print(f"LP COMPARE PASS: {len(comparisons)} runs, every result in order, {k} cycles later or {2 * k} within "
-          f"a stall's reach ({elapsed:.0f} s)")
-    return 0
+    return report_verdict(runner.label, failures, mismatches, args.expect_fail, time.time() - started,
+                   f"{len(comparisons)} runs, every result in order, {k} cycles later or {2 * k} within a stall's reach")
 
 
 def reads_report(comparison):
