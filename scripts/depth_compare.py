@@ -794,7 +794,7 @@ def main():
     def bench_run(run):
         trace = work / "traces" / run
         log = work / "logs" / run
-        problem, _ = runner.record_bench(record_sim, run, [f"+record_trace={trace}", f"+event_log={log}"])
+        problem, _ = runner.record_bench(record_sim, run, [f"+compare_trace={trace}", f"+event_log={log}"])
         if problem:
             return run, f"recording: {problem}", None
         problem = runner.simulate(pair_sim, [f"+replay={trace}", f"+event_log={log}"], work / "logs" / f"{run}.out", 1800)

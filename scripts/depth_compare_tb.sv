@@ -121,129 +121,6 @@ module depth_compare_tb;
     .reg_rdata(reg_rdata[1])
   );
 
-  // event logs of both designs
-  depth_compare_probe #(.NAME("base")) u_base_probe (
-    .core_clk(core_clk),
-    .ctl_clk(ctl_clk),
-    .core_rst_n(core_rst_n),
-    .ctl_rst_n(ctl_rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out[0]),
-    .hdr_tvalid(hdr_tvalid[0]),
-    .hdr_tready(hdr_tready[0]),
-    .hdr_tdata(hdr_tdata[0]),
-    .hdr_tkeep(hdr_tkeep[0]),
-    .hdr_tlast(hdr_tlast[0]),
-    .hdr_tuser(hdr_tuser[0]),
-    .pop_req_valid(pop_req_valid[0]),
-    .pop_req_ready(pop_req_ready[0]),
-    .pop_req_flow(pop_req_flow[0]),
-    .pop_rsp_valid(pop_rsp_valid[0]),
-    .pop_rsp_empty(pop_rsp_empty[0]),
-    .pop_rsp_flow(pop_rsp_flow[0]),
-    .pop_rsp_handle(pop_rsp_handle[0]),
-    .pop_rsp_length(pop_rsp_length[0]),
-    .pop_rel_valid(pop_rel_valid[0]),
-    .pop_rel_ready(pop_rel_ready),
-    .pop_rel_handle(pop_rel_handle[0]),
-    .pop_rel_cause(pop_rel_cause[0]),
-    .bklg_bytes(bklg_bytes[0]),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack[0]),
-    .reg_rdata(reg_rdata[0]),
-    .cls_valid(u_base.u_pass.cls_valid),
-    .cls_ready(u_base.u_pass.cls_ready),
-    .cls_flow(u_base.u_pass.cls_flow),
-    .cls_handle(u_base.u_pass.cls_handle),
-    .check_load(u_base.u_policer.load),
-    .check_flow(u_base.u_policer.in_flow),
-    .check_handle(u_base.u_policer.in_handle),
-    .check_length(u_base.u_policer.in_length),
-    .check_conform(u_base.u_policer.conform),
-    .check_tokens(u_base.u_policer.tokens[u_base.u_policer.in_flow]),
-    .check_enabled(u_base.u_policer.police_en[u_base.u_policer.in_flow]),
-    .decide(u_base.u_queue.decided),
-    .decide_commit(u_base.u_queue.commit),
-    .decide_flow(u_base.u_queue.fr_flow),
-    .decide_handle(u_base.u_queue.fr_handle),
-    .decide_cause(u_base.u_queue.cause),
-    .decide_conform(u_base.u_queue.fr_conform),
-    .decide_count(12'(u_base.u_queue.count_post)),
-    .decide_limit(12'(u_base.u_queue.qlimit[u_base.u_queue.fr_flow])),
-    .decide_free(12'(u_base.u_queue.free_count)),
-    .bus_done(u_base.u_regs.bus_done),
-    .bus_rdata(u_base.u_regs.bus_rdata),
-    .rb_we(u_base.u_regs.rb_we),
-    .rb_addr(u_base.u_regs.rb_addr),
-    .rb_wdata(u_base.u_regs.rb_wdata)
-  );
-
-  depth_compare_probe #(.NAME("derivative")) u_derivative_probe (
-    .core_clk(core_clk),
-    .ctl_clk(ctl_clk),
-    .core_rst_n(core_rst_n),
-    .ctl_rst_n(ctl_rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out[1]),
-    .hdr_tvalid(hdr_tvalid[1]),
-    .hdr_tready(hdr_tready[1]),
-    .hdr_tdata(hdr_tdata[1]),
-    .hdr_tkeep(hdr_tkeep[1]),
-    .hdr_tlast(hdr_tlast[1]),
-    .hdr_tuser(hdr_tuser[1]),
-    .pop_req_valid(pop_req_valid[1]),
-    .pop_req_ready(pop_req_ready[1]),
-    .pop_req_flow(pop_req_flow[1]),
-    .pop_rsp_valid(pop_rsp_valid[1]),
-    .pop_rsp_empty(pop_rsp_empty[1]),
-    .pop_rsp_flow(pop_rsp_flow[1]),
-    .pop_rsp_handle(pop_rsp_handle[1]),
-    .pop_rsp_length(pop_rsp_length[1]),
-    .pop_rel_valid(pop_rel_valid[1]),
-    .pop_rel_ready(pop_rel_ready),
-    .pop_rel_handle(pop_rel_handle[1]),
-    .pop_rel_cause(pop_rel_cause[1]),
-    .bklg_bytes(bklg_bytes[1]),
-    .reg_req(reg_req),
-    .reg_we(reg_we),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack[1]),
-    .reg_rdata(reg_rdata[1]),
-    .cls_valid(u_derivative.u_pass.cls_valid),
-    .cls_ready(u_derivative.u_pass.cls_ready),
-    .cls_flow(u_derivative.u_pass.cls_flow),
-    .cls_handle(u_derivative.u_pass.cls_handle),
-    .check_load(u_derivative.u_policer.load),
-    .check_flow(u_derivative.u_policer.in_flow),
-    .check_handle(u_derivative.u_policer.in_handle),
-    .check_length(u_derivative.u_policer.in_length),
-    .check_conform(u_derivative.u_policer.conform),
-    .check_tokens(u_derivative.u_policer.tokens[u_derivative.u_policer.in_flow]),
-    .check_enabled(u_derivative.u_policer.police_en[u_derivative.u_policer.in_flow]),
-    .decide(u_derivative.u_queue.decided),
-    .decide_commit(u_derivative.u_queue.commit),
-    .decide_flow(u_derivative.u_queue.fr_flow),
-    .decide_handle(u_derivative.u_queue.fr_handle),
-    .decide_cause(u_derivative.u_queue.cause),
-    .decide_conform(u_derivative.u_queue.fr_conform),
-    .decide_count(12'(u_derivative.u_queue.count_post)),
-    .decide_limit(12'(u_derivative.u_queue.qlimit[u_derivative.u_queue.fr_flow])),
-    .decide_free(12'(u_derivative.u_queue.free_count)),
-    .bus_done(u_derivative.u_regs.bus_done),
-    .bus_rdata(u_derivative.u_regs.bus_rdata),
-    .rb_we(u_derivative.u_regs.rb_we),
-    .rb_addr(u_derivative.u_regs.rb_addr),
-    .rb_wdata(u_derivative.u_regs.rb_wdata)
-  );
-
   longint unsigned cycle = 0;
   longint unsigned ctl_edge = 0;
 
@@ -382,27 +259,30 @@ module depth_compare_tb;
   longint taken_ps [2][2][$];
   int taken_base [2][2] = '{'{0, 0}, '{0, 0}};
 
-  task automatic load_sources(input string path);
+  task automatic load_sources(input string base);
+    string paths [2];
     int file;
-    int fields;
     longint stamp;
     int group;
     logic [127:0] value;
     trace_event_t e;
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $display("DEPTH COMPARE: cannot read the trace %s", path);
-      $finish;
-      return;
+    paths = '{{base, ".up"}, {base, ".down"}};
+    foreach (paths[n]) begin
+      file = $fopen(paths[n], "r");
+      if (file == 0) begin
+        $display("DEPTH COMPARE: cannot read the trace %s", paths[n]);
+        $finish;
+        return;
+      end
+      while ($fscanf(file, "%d %d %h\n", stamp, group, value) == 3) begin
+        e.stamp = stamp;
+        e.taken = group == 5 || group == 6;
+        e.value = value[116:0];
+        if (group == 0 || group == 5) source_events[SOURCE_HEADER].push_back(e);
+        if (group == 3 || group == 6) source_events[SOURCE_POP].push_back(e);
+      end
+      $fclose(file);
     end
-    while ($fscanf(file, "%d %d %h\n", stamp, group, value) == 3) begin
-      e.stamp = stamp;
-      e.taken = group == 5 || group == 6;
-      e.value = value[116:0];
-      if (group == 0 || group == 5) source_events[SOURCE_HEADER].push_back(e);
-      if (group == 3 || group == 6) source_events[SOURCE_POP].push_back(e);
-    end
-    $fclose(file);
   endtask
 
   task automatic step_source(input int s, input int g);
@@ -1110,11 +990,11 @@ module depth_compare_tb;
       end
       replaying = 1'b1;
       fork
-        replay_shared(path, 1, 2, 1'b1);
-        replay_shared(path, 4, 4, 1'b0);
+        replay_shared({path, ".up"}, 1, 2, 1'b1);
+        replay_shared({path, ".down"}, 4, 4, 1'b0);
       join_none
     end else begin
-      $display("DEPTH COMPARE: give +schedule=FILE or +replay=TRACE");
+      $display("DEPTH COMPARE: give +schedule=FILE or +replay=BASE");
       $finish;
     end
   end
