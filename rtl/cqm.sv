@@ -52,20 +52,23 @@ module cqm #(
 
   // resets
   logic core_rst_n_sync;
+  logic core_rst_n_edge;
   logic ctl_rst_n_sync;
 
   cqm_reset_sync u_core_rst (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_rst_n_sync)
+    .rst_n_out(core_rst_n_sync),
+    .rst_n_edge_out(core_rst_n_edge)
   );
 
   cqm_reset_sync u_ctl_rst (
     .clk(ctl_clk),
     .rst_n_in(ctl_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(ctl_rst_n_sync)
+    .rst_n_out(ctl_rst_n_sync),
+    .rst_n_edge_out()
   );
 
   // scan chains are stitched in the layout flow
@@ -142,6 +145,7 @@ module cqm #(
   cqm_regs u_regs (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .stage_rst_n(core_rst_n_edge),
     .test_en(scan_en),
     .bus_req(bus_req),
     .bus_we(bus_we),
@@ -193,6 +197,7 @@ module cqm #(
   cqm_pass_ctrl #(.D(D)) u_pass (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .bank_rst_n(core_rst_n_edge),
     .test_en(scan_en),
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),

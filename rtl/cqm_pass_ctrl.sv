@@ -8,6 +8,7 @@ module cqm_pass_ctrl #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      bank_rst_n,
   input  logic                      test_en,
 
   // descriptors from the parser
@@ -92,7 +93,6 @@ module cqm_pass_ctrl #(
     if (!rst_n) begin
       pass_active <= 1'b0;
       slot_active <= 1'b0;
-      slot_step <= 2'd0;
       slot_bank <= 2'd0;
       cmd_taken <= 1'b0;
       read_pending <= 1'b0;
@@ -101,10 +101,7 @@ module cqm_pass_ctrl #(
       pass_active <= start_pass | (pass_active & ~pass_last);
       slot_active <= start_slot | (slot_active & ~slot_last);
       if (start_slot) begin
-        slot_step <= 2'd0;
         slot_bank <= cmd_bank;
-      end else if (slot_active) begin
-        slot_step <= slot_step + 2'd1;
       end
       if (start_slot) begin
         cmd_taken <= 1'b1;
@@ -116,13 +113,21 @@ module cqm_pass_ctrl #(
     end
   end
 
-  // bank address, enables and write bus
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Bank address, enables and write bus. These flops drive the rule macros'
+  // pins, so they are cleared by the core reset copy that asserts on a clock
+  // edge: the macros keep their rows across a core reset.
+  always_ff @(posedge clk or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       bank_rd_en <= 1'b0;
       bank_row <= 6'd0;
       bank_wr_en <= 3'd0;
+      slot_step <= 2'd0;
     end else begin
+      if (start_slot) begin
+        slot_step <= 2'd0;
+      end else if (slot_active) begin
+        slot_step <= slot_step + 2'd1;
+      end
       bank_rd_en <= start_pass | (pass_active & ~pass_last) | (start_slot & (rule_cmd_op == RULE_OP_READ));
       if (start_slot) begin
         bank_row <= cmd_row;

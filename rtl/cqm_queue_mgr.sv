@@ -421,7 +421,7 @@ module cqm_queue_mgr (
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      spill[m] = !fr_valid && cache_count[m] >= 4'(SPILL_LEVEL)
+      spill[m] = !(commit && need[m] != 2'd0) && cache_count[m] >= 4'(SPILL_LEVEL)
               && refill_stage[m] == 2'd0 && wb_count[m] < 3'(WB_STALL - 1);
       ins_valid[m] = '0;
       ins_addr[m] = '0;

@@ -9,6 +9,7 @@ module cqm_regs
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         stage_rst_n,
   input  logic         test_en,
 
   input  logic         bus_req,
@@ -157,8 +158,9 @@ module cqm_regs
       .gclk(word_clk)
     );
 
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    // the staging words drive the rule macros' write data
+    always_ff @(posedge word_clk or negedge stage_rst_n) begin
+      if (!stage_rst_n) begin
         word <= 32'd0;
       end else begin
         word <= read_back ? rule_read_word[32 * w +: 32] : rb_wdata;
