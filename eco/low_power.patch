@@ -1,4 +1,3 @@
-Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 three cycles later in step B and only for rows that step A leaves alive, and the reference model's two-step read and read rates
 --- a/designs/cqm.json
 +++ b/designs/cqm.json
 @@ -7,6 +7,7 @@
@@ -177,7 +176,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
  
      def frame(self, handle, length, data):
          """Classify, police and queue one frame. Returns its Outcome."""
---- a/model/read_rates.py
+--- /dev/null
 +++ b/model/read_rates.py
 @@ -0,0 +1,178 @@
 +#!/usr/bin/env python3
@@ -358,7 +357,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +
 +if __name__ == "__main__":
 +    sys.exit(main())
---- a/model/worst_workload.py
+--- /dev/null
 +++ b/model/worst_workload.py
 @@ -0,0 +1,47 @@
 +#!/usr/bin/env python3
@@ -410,7 +409,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +    sys.exit(main())
 --- a/rtl/cqm.sv
 +++ b/rtl/cqm.sv
-@@ -133,6 +133,7 @@
+@@ -136,6 +136,7 @@
    logic [255:0] rule_cmd_word;
    logic         rule_cmd_done;
    logic [255:0] rule_read_word;
@@ -418,7 +417,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    logic [191:0] rule_valid;
    logic [3:0]   primary_flow;
    logic         stat_valid;
-@@ -161,6 +162,7 @@
+@@ -165,6 +166,7 @@
      .rule_cmd_word(rule_cmd_word),
      .rule_cmd_done(rule_cmd_done),
      .rule_read_word(rule_read_word),
@@ -426,7 +425,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .rule_valid(rule_valid),
      .primary_flow(primary_flow),
      .stat_valid(stat_valid),
-@@ -172,11 +174,19 @@
+@@ -176,11 +178,19 @@
    logic                   bank_rd_en;
    logic [5:0]             bank_row;
    logic [2:0]             bank_wr_en;
@@ -447,7 +446,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    logic                   cmp_first;
    logic                   cmp_last;
    logic [2:0][D-1:0]      match_hit;
-@@ -205,15 +215,22 @@
+@@ -210,15 +220,22 @@
      .rule_cmd_word(rule_cmd_word),
      .rule_cmd_done(rule_cmd_done),
      .rule_read_word(rule_read_word),
@@ -470,7 +469,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .cmp_first(cmp_first),
      .cmp_last(cmp_last),
      .result_valid(result_valid),
-@@ -227,42 +244,74 @@
+@@ -232,42 +249,75 @@
  
    cqm_rule_bank u_bank0 (
      .clk(core_clk),
@@ -535,6 +534,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    cqm_match #(.D(D)) u_match (
      .clk(core_clk),
 +    .rst_n(core_rst_n_sync),
++    .bank_rst_n(core_rst_n_edge),
 +    .test_en(scan_en),
      .bank_word(bank_word),
      .row_valid(row_valid),
@@ -547,7 +547,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      .flow(match_flow)
 --- a/rtl/cqm_match.sv
 +++ b/rtl/cqm_match.sv
-@@ -1,29 +1,167 @@
+@@ -1,29 +1,175 @@
 -// Match array: every bank's captured rule word against every held key
 +// Match array in two steps. Step A tests macros 2 and 3 of every bank's row against every
 +// held key and registers the alive mask and the two step-B read requests, which drive the
@@ -567,6 +567,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 -  output logic [2:0][D-1:0][3:0]    flow
 +  input  logic                           clk,
 +  input  logic                           rst_n,
++  input  logic                           bank_rst_n,
 +  input  logic                           test_en,
 +  input  logic [2:0][255:0]              bank_word,
 +  input  logic [2:0]                     row_valid,
@@ -612,10 +613,17 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
 +        alive <= '0;
++      end else begin
++        alive <= {alive[1:0], alive_now};
++      end
++    end
++
++    // the read requests drive the step-B macros' enables
++    always_ff @(posedge clk or negedge bank_rst_n) begin
++      if (!bank_rst_n) begin
 +        read0_stage <= '0;
 +        read1_stage <= '0;
 +      end else begin
-+        alive <= {alive[1:0], alive_now};
 +        read0_stage <= {read0_stage[1:0], need0};
 +        read1_stage <= {read1_stage[1:0], need1};
 +      end
@@ -768,7 +776,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
  module cqm_pass_ctrl #(
    parameter int D = 4
  ) (
-@@ -24,19 +26,29 @@
+@@ -25,19 +27,29 @@
    input  logic [255:0]              rule_cmd_word,
    output logic                      rule_cmd_done,
    output logic [255:0]              rule_read_word,
@@ -800,7 +808,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    output logic                      cmp_first,
    output logic                      cmp_last,
    input  logic                      result_valid,
-@@ -70,7 +82,7 @@
+@@ -71,7 +83,7 @@
    logic                  slot_active;
    logic [1:0]            slot_step;
    logic                  cmd_taken;
@@ -810,7 +818,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    logic [1:0]            records_used;
    logic                  record_done;
 @@ -95,7 +107,7 @@
-       slot_step <= 2'd0;
+       slot_active <= 1'b0;
        slot_bank <= 2'd0;
        cmd_taken <= 1'b0;
 -      read_pending <= 1'b0;
@@ -818,7 +826,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
        rule_cmd_done <= 1'b0;
      end else begin
        pass_active <= start_pass | (pass_active & ~pass_last);
-@@ -111,19 +123,25 @@
+@@ -108,19 +120,25 @@
        end else if (rule_cmd_done) begin
          cmd_taken <= 1'b0;
        end
@@ -829,25 +837,35 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      end
    end
  
--  // bank address, enables and write bus
+-  // Bank address, enables and write bus. These flops drive the rule macros'
+-  // pins, so they are cleared by the core reset copy that asserts on a clock
+-  // edge: the macros keep their rows across a core reset.
 +  // step A address and enables; a commit writes macros 2 and 3 in the first two cycles of its slot
 +  logic       pass_row;
 +  logic [2:0] read_slot;
 +
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
++  // These flops and step B's below drive the rule macros' pins, so they are
++  // cleared by the core reset copy that asserts on a clock edge: the macros
++  // keep their rows across a core reset.
+   always_ff @(posedge clk or negedge bank_rst_n) begin
+     if (!bank_rst_n) begin
        bank_rd_en <= 1'b0;
 +      pass_row <= 1'b0;
        bank_row <= 6'd0;
        bank_wr_en <= 3'd0;
 +      read_slot <= 3'd0;
+       slot_step <= 2'd0;
      end else begin
+       if (start_slot) begin
+@@ -129,6 +147,7 @@
+         slot_step <= slot_step + 2'd1;
+       end
        bank_rd_en <= start_pass | (pass_active & ~pass_last) | (start_slot & (rule_cmd_op == RULE_OP_READ));
 +      pass_row <= start_pass | (pass_active & ~pass_last);
        if (start_slot) begin
          bank_row <= cmd_row;
        end else if (start_pass) begin
-@@ -134,16 +152,47 @@
+@@ -139,16 +158,47 @@
        for (int bank = 0; bank < 3; bank++) begin
          if (start_slot) begin
            bank_wr_en[bank] <= (rule_cmd_op == RULE_OP_COMMIT) & (cmd_bank == 2'(bank));
@@ -868,8 +886,8 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +  logic [1:0]      macro_delay;
 +  logic [1:0][2:0] read_delay;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
++  always_ff @(posedge clk or negedge bank_rst_n) begin
++    if (!bank_rst_n) begin
 +      row_delay <= '0;
 +      write_delay <= '0;
 +      macro_delay <= '0;
@@ -898,7 +916,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
  
    // valid bits, rule 3 x row + bank
    logic [63:0][2:0] valid_bits;
-@@ -162,7 +211,8 @@
+@@ -167,7 +217,8 @@
  
    assign rule_valid = valid_bits;
  
@@ -908,7 +926,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    always_comb begin
      case (slot_bank)
        2'd0: rule_read_word = bank_word[0];
-@@ -171,35 +221,36 @@
+@@ -176,35 +227,36 @@
      endcase
    end
  
@@ -958,7 +976,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      end
    end
  
-@@ -258,6 +309,27 @@
+@@ -263,6 +315,27 @@
      held_key <= next_key;
    end
  
@@ -1007,7 +1025,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
      logic [28:0] reserved;
 --- a/rtl/cqm_regs.sv
 +++ b/rtl/cqm_regs.sv
-@@ -31,6 +31,7 @@
+@@ -32,6 +32,7 @@
    output logic [255:0] rule_cmd_word,
    input  logic         rule_cmd_done,
    input  logic [255:0] rule_read_word,
@@ -1015,7 +1033,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
    input  logic [191:0] rule_valid,
  
    output logic [3:0]   primary_flow,
-@@ -115,7 +116,16 @@
+@@ -116,7 +117,16 @@
    assign new_index = rb_wdata[7:0];
    assign new_error = (new_op != RULE_OP_NONE) & ((new_index >= 8'(RULES)) | ((new_op == RULE_OP_COMMIT) & ~(&stage_loaded)));
    assign command_start = command_write & (new_op != RULE_OP_NONE) & ~new_error;
@@ -1033,7 +1051,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -145,14 +155,16 @@
+@@ -146,14 +156,16 @@
  
    for (genvar w = 0; w < 8; w++) begin : g_stage
      logic        word_write;
@@ -1051,8 +1069,8 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
        .test_en(test_en),
        .gclk(word_clk)
      );
-@@ -161,7 +173,7 @@
-       if (!rst_n) begin
+@@ -163,7 +175,7 @@
+       if (!stage_rst_n) begin
          word <= 32'd0;
        end else begin
 -        word <= read_back ? rule_read_word[32 * w +: 32] : rb_wdata;
@@ -1060,7 +1078,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
        end
      end
  
-@@ -170,7 +182,7 @@
+@@ -172,7 +184,7 @@
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
          stage_loaded[w] <= 1'b0;
@@ -1317,7 +1335,7 @@ Two-step rule read (level cqm_lp): macros 2 and 3 in step A, macros 0 and 1 thre
 +  assign port_ok = sport_ok & dport_ok;
  
  endmodule
---- a/rtl/cqm_rule_screen.sv
+--- /dev/null
 +++ b/rtl/cqm_rule_screen.sv
 @@ -0,0 +1,52 @@
 +// Step A of a rule: the tests on macros 2 and 3 of one rule word against one held key
