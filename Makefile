@@ -29,7 +29,7 @@ SIGNOFF_PARALLEL ?= 2
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_OPTIONS ?=
 
-.PHONY: help ci ci-function ci-g135 ci-lp ci-2k model-tools signoff layouts
+.PHONY: help ci ci-function ci-peak ci-g135 ci-lp ci-2k model-tools signoff layouts
 
 # the model checker comes from the distribution's packages
 model-tools:
@@ -58,6 +58,13 @@ ack-faults:
 # function checks of the sign-off command on the sources alone
 ci-function:
 	signoff run signoff/cqm.toml -j $(SIGNOFF_THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+
+# The peak-rate revision: its patched copy, with the cases from its own
+# model, its configuration and its bench. Each other level's copy is built by
+# its own part below, so a patch that no longer applies fails CI.
+ci-peak: peak-src
+	signoff validate signoff/cqm_peak.toml
+	$(MAKE) --no-print-directory peak-bench
 
 # the 135 MHz grade: its configuration; its flow through placement, with the
 # floorplan and scan check and the equivalence of its placed netlist; the
@@ -99,10 +106,11 @@ ci-2k: 2k-src
 	signoff run signoff/cqm_2k.toml --early $(D2K_DIR)/flow/placed.def
 	$(MAKE) --no-print-directory 2k-bench 2k-bench-depth 2k-compare-short
 
-# The function checks and the four flows are independent, so they run side by
-# side, three at a time, each in a make of its own with its own log. A shared
-# job server would let the layout flow start a stage before the one it reads.
-CI_PARTS := cases-check ci-function flow-ci ci-g135 ci-lp ci-2k
+# The function checks, the peak-rate copy and the four flows are independent,
+# so they run side by side, three at a time, each in a make of its own with
+# its own log. A shared job server would let the layout flow start a stage
+# before the one it reads.
+CI_PARTS := cases-check ci-function ci-peak flow-ci ci-g135 ci-lp ci-2k
 CI_LOGS := $(BUILD)/ci
 
 ci:
