@@ -328,7 +328,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
  # nonconforming frames sent while the release channel is held off
  RELEASE_HOLD_FRAMES = 64
  
-@@ -1111,8 +1114,8 @@
+@@ -1124,8 +1127,8 @@
  
  
  def run_policer(folder):
@@ -339,7 +339,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      rng = case.rng
      install_flow_rules(case)
      policed = (1 << 1) | (1 << 2) | (1 << 3) | (1 << 5) | (1 << 6) | (1 << 7) | (1 << 8) | (1 << 9)
-@@ -1121,6 +1124,7 @@
+@@ -1134,6 +1137,7 @@
          case.write(cm.REG_BURST + flow, burst)
      for flow in range(cm.FLOWS):
          case.read(cm.REG_TOKENS + flow)
@@ -347,7 +347,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      case.note()
  
      # one stream: frames of a flow in one pass reach the policer in consecutive cycles
-@@ -1135,6 +1139,7 @@
+@@ -1148,6 +1152,7 @@
      case.settle()
      for flow in range(cm.FLOWS):
          case.read(cm.REG_TOKENS + flow)
@@ -355,7 +355,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      case.read_counters()
      case.drain()
      case.note()
-@@ -1229,24 +1234,98 @@
+@@ -1242,24 +1247,98 @@
  
      # Refill under a stream of one flow, with gaps so that passes start at every phase of the refill
      # counter: frames reach the policer in the flow's refill turn, and each refill must still count.
@@ -457,7 +457,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      case.drain()
      case.read_counters()
      case.note()
-@@ -1255,12 +1334,15 @@
+@@ -1268,12 +1347,15 @@
      # of flow 5 to the policer in consecutive cycles, and the next pass, 64 cycles later, three of
      # flow 6 one cycle further on. The third frame of each conforms only if its flow was refilled in
      # the cycle of the second, so either both conform or neither does, and over all 16 phases of the
@@ -474,7 +474,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      either = FATE_QUEUED | (2 << cm.CAUSE_NONCONFORMING)
  
      def three_frames(flow):
-@@ -1273,6 +1355,7 @@
+@@ -1286,6 +1368,7 @@
      for phase in range(16):
          for flow in (probe, next_probe):
              case.model.tokens[flow] = burst << 8
@@ -482,7 +482,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
          flow_frame(case, lead)
          first = three_frames(probe)
          flow_frame(case, spare)
-@@ -1285,9 +1368,12 @@
+@@ -1298,9 +1381,12 @@
      for flow in (probe, next_probe):
          case.write(cm.REG_RATE + flow, 0)
          case.write(cm.REG_BURST + flow, 0)
@@ -495,7 +495,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      case.drain()
      case.read_counters([probe, next_probe])
      case.note()
-@@ -1307,6 +1393,20 @@
+@@ -1320,6 +1406,20 @@
          case.send()
          case.settle()
          case.read(cm.REG_TOKENS + flow)
@@ -516,7 +516,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
          case.write(cm.REG_BURST + flow, 0)
      case.drain()
      case.read_counters()
-@@ -1320,25 +1420,22 @@
+@@ -1333,25 +1433,22 @@
      addresses += [cm.REG_STAGE + w for w in range(8)]
      addresses += [cm.REG_RULE_VALID + w for w in range(6)]
      for base in (cm.REG_ACCEPTED, cm.REG_DISCARDED, cm.REG_RATE, cm.REG_BURST, cm.REG_TOKENS,
@@ -535,7 +535,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
  READ_WRITE += [(cm.REG_RATE + flow, 0xFFFF) for flow in range(cm.FLOWS)]
  READ_WRITE += [(cm.REG_BURST + flow, 0xFFFF) for flow in range(cm.FLOWS)]
 +READ_WRITE += [(cm.REG_PEAK_RATE + flow, 0xFFFF) for flow in range(cm.FLOWS)]
- READ_WRITE += [(cm.REG_QLIMIT + flow, 0x7FF) for flow in range(cm.FLOWS)]
+ READ_WRITE += [(cm.REG_QLIMIT + flow, COUNT_MASK) for flow in range(cm.FLOWS)]
  
  
  def run_registers(folder):
@@ -545,7 +545,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      rng = case.rng
      listed = listed_registers()
      for address in listed:
-@@ -1457,7 +1554,7 @@
+@@ -1470,7 +1567,7 @@
      for address in listed + [0x003, 0x007, 0x016, 0x040, 0x0FF, 0x160, 0x1FF, 0x2FF, 0x300, 0x800, 0xFFF]:
          for bit in range(12):
              other = address ^ (1 << bit)
@@ -554,7 +554,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
                  unlisted.add(other)
      unlisted = sorted(unlisted)
      rng.shuffle(unlisted)
-@@ -1813,7 +1910,7 @@
+@@ -1860,7 +1957,7 @@
  
  def run_ctl_reset(folder):
      """Control resets in mid-traffic: during a waiting commit, during a read and while idle."""
@@ -563,16 +563,16 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      rng = case.rng
      install_flow_rules(case, range(15))
      case.write(cm.REG_CONFIG, 15)
-@@ -1879,7 +1976,7 @@
+@@ -1926,7 +2023,7 @@
  
  def run_core_reset(folder):
      """Core resets in mid-traffic: during a waiting commit, mid-header and while idle."""
--    case = Case("core_reset", 919, 64000)
-+    case = Case("core_reset", 919, 71000)
+-    case = Case("core_reset", 919, 64000 + DEEPER * DEEPER_FRAME_CYCLES * (CUT_FILL_FRAMES + cm.DESCRIPTORS))
++    case = Case("core_reset", 919, 71000 + DEEPER * DEEPER_FRAME_CYCLES * (CUT_FILL_FRAMES + cm.DESCRIPTORS))
      rng = case.rng
      install_flow_rules(case, range(15))
      case.write(cm.REG_CONFIG, 15)
-@@ -2389,6 +2486,7 @@
+@@ -2481,6 +2578,7 @@
      case.read_counters()
      for flow in range(cm.FLOWS):
          case.read(cm.REG_TOKENS + flow)
