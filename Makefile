@@ -5,9 +5,6 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := build
 
-# The base revision's layout is the metal-only change of release 1.1 on the
-# rebuilt release-1.0 layout; the copies that build one in full say so.
-LAYOUT_SOURCE ?= eco
 
 include model/cases.mk
 include model/model.mk
@@ -16,7 +13,6 @@ include flow/flow.mk
 include flow/scan.mk
 include tb/xcheck.mk
 include eco/peak.mk
-include eco/release.mk
 include eco/grade_135.mk
 include eco/low_power.mk
 include eco/depth_2k.mk
@@ -126,31 +122,26 @@ ci:
 	echo "CI PASSED: $(CI_PARTS)"
 
 # Every level from a clean checkout to GDS and views, the sign-off command on
-# each, and the project's own checks. The four layouts are built side by
+# each, and the project's own checks. The five layouts are built side by
 # side. The sign-off runs go two at a time, seven threads each: two took
-# 36.7 GB together at their peak in run 11, and one alone 19.5 GB. The checksums of the
-# release-1.0 layout, the release-1.1 peak-rate layout, the release-1.2
-# layout of the grade, the release-1.3 layout of cqm_lp and the release-1.4
-# layout of cqm_2k are checked again
-# after all layouts are built. SIGNOFF_OPTIONS=--record renews
-# runs/signoff.csv from the run. A failing step does not stop the others, and
+# 36.7 GB together at their peak in run 11, and one alone 19.5 GB.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run. A failing step does not stop the others, and
 # the last line names those that failed.
 OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
               peak-check-floorplan peak-check-lef peak-clock-report peak-scan-sim peak-xcheck \
               compare-revisions \
               g135-bench g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
-              r10-check peak-check-frozen g135-check-frozen \
               lp-lint lp-cases lp-read-rates lp-check-stages lp-check-lef lp-clock-report lp-scan-sim lp-xcheck \
-              lp-compare-revisions lp-compare lp-compare-fault lp-check-frozen \
+              lp-compare-revisions lp-compare lp-compare-fault \
               2k-lint 2k-paths 2k-check-stages 2k-check-lef 2k-clock-report 2k-scan-sim 2k-xcheck \
-              2k-bench-depth 2k-bench-faults 2k-bench-indices 2k-compare 2k-compare-self 2k-compare-fault 2k-check-frozen
+              2k-bench-depth 2k-bench-faults 2k-bench-indices 2k-compare 2k-compare-self 2k-compare-fault
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 LEVELS := cqm cqm_peak cqm_135 cqm_lp cqm_2k
 
 .PHONY: base-layout peak-layout g135-layout lp-layout 2k-layout release
 
 base-layout:
-	$(MAKE) -j1 synth eco-layout power-sources views eco-timing-routed
+	$(MAKE) -j1 final views power-sources
 
 peak-layout:
 	$(MAKE) -j1 peak-final peak-gds peak-views

@@ -23,7 +23,7 @@ D2K_QUEUE_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
 
 D2K_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(D2K_PATCH) $(D2K_LAYOUT_PATCH)),-dirty)
 D2K_MAKE = $(MAKE) --no-print-directory -C $(D2K_SRC) BUILD=.. FLOW_THREADS=$(D2K_THREADS) BACKEND_THREADS=$(D2K_THREADS) \
-  LAYOUT_SOURCE=flow COMMIT=$(D2K_COMMIT)
+  COMMIT=$(D2K_COMMIT)
 
 # the bench on the copy's RTL and cases, at the level's depth
 .PHONY: 2k-bench

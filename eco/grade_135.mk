@@ -17,7 +17,7 @@ g135-src:
 
 G135_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(G135_PATCH) eco/grade_135_macro_clock.tcl constraints),-dirty)
 G135_MAKE = $(MAKE) --no-print-directory -C $(G135_SRC) BUILD=.. FLOW_THREADS=$(G135_THREADS) BACKEND_THREADS=$(G135_THREADS) \
-  LAYOUT_SOURCE=flow COMMIT=$(G135_COMMIT)
+  COMMIT=$(G135_COMMIT)
 
 # the flow targets of the copy, each as g135-TARGET
 G135_FLOW := synth floorplan global-place place place-timing trial-route check-floorplan equiv \

@@ -18,7 +18,7 @@ LP_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- $(
 # row and enables add 648 flops, and the scan netlist fills the base
 # outline to 53.4% where the base revision fills 50.7%.
 LP_MAKE = $(MAKE) --no-print-directory -C $(LP_SRC) BUILD=.. FLOW_THREADS=$(LP_THREADS) BACKEND_THREADS=$(LP_THREADS) \
-  UTILIZATION_TARGET=54 LAYOUT_SOURCE=flow COMMIT=$(LP_COMMIT)
+  UTILIZATION_TARGET=54 COMMIT=$(LP_COMMIT)
 
 # the flow targets of the copy, each as lp-TARGET
 LP_FLOW := synth floorplan global-place place place-timing trial-route check-floorplan equiv \

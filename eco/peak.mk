@@ -38,7 +38,7 @@ PEAK_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain -- 
 # revision's screens. A screen every 40 um there brings it to 62.8 %; with
 # one every 45 um, bit 23 of bank 1's write bus missed the SRAMs' slew limit.
 PEAK_SCREEN_PITCH ?= match 40 bridge 50 parser 100
-PEAK_MAKE = $(MAKE) --no-print-directory -C $(PEAK_SRC) BUILD=.. FLOW_THREADS=$(PEAK_THREADS) BACKEND_THREADS=$(PEAK_THREADS) UTILIZATION_TARGET=55 LAYOUT_SOURCE=flow \
+PEAK_MAKE = $(MAKE) --no-print-directory -C $(PEAK_SRC) BUILD=.. FLOW_THREADS=$(PEAK_THREADS) BACKEND_THREADS=$(PEAK_THREADS) UTILIZATION_TARGET=55 \
   SCREEN_PITCH="$(PEAK_SCREEN_PITCH)" COMMIT=$(PEAK_COMMIT)
 
 .PHONY: peak-bench

@@ -16,22 +16,11 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_DIR := $(FLOW_DIR)/synth
 RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/cqm/base
 
-# The routed layout that the views, the checks after routing and sign-off
-# read: the full flow's, or the metal-only change of eco/release.mk.
-ifeq ($(LAYOUT_SOURCE),eco)
-FINAL_ODB := $(BUILD)/eco/final.odb
-FINAL_DEF := $(BUILD)/eco/final.def
-FINAL_GDS := $(BUILD)/eco/final.gds
-FINAL_NETLIST := $(BUILD)/eco/final.v
-# its placement is that of release 1.0
-CHECK_DEF ?= $(BUILD)/r10/flow/placed.def
-CHECK_NETLIST ?= $(BUILD)/r10/flow/synth/cqm.v
-else
+# the routed layout that the views, the checks after routing and sign-off read
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
 FINAL_NETLIST := $(RESULTS)/6_final.v
-endif
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(FLOW_DIR)/orfs \
   CQM_ROOT=$(ROOT) CQM_NETLIST=$(ROOT)/$(SYNTH_DIR)/cqm.v \

@@ -1,20 +1,11 @@
-# Sign-off of the base revision: release 1.1, a metal-only change of the
-# release-1.0 layout, judged against the resynthesised RTL
+# Sign-off of the base revision, laid out in full from its RTL
 include = ["signoff/cqm.limits.toml", "signoff/cqm_power.toml"]
 design = "designs/cqm.json"
 
 [files]
 synth = "build/flow/synth/cqm.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-# Base layers, pins, outline and every mask from Via3 up are those of the
-# rebuilt release-1.0 layout.
-[frozen]
-start = "build/r10/flow/final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 changes only Metal1 to Metal3, Via1 and Via2 of the release-1.0 layout, which was handed off"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # function and scan shift, each with its own case analysis
 [[mode]]

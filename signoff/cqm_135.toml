@@ -12,7 +12,7 @@ gds = "build/g135/flow/final.gds"
 # The chip takes the faster block without changing its floorplan: pins, their
 # order and the outline stay as the base layout has them.
 [frozen]
-start = "build/eco/final.def"
+start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 135 MHz grade keeps the base revision's outline and pins"
 

@@ -12,7 +12,7 @@ gds = "build/lp/flow/final.gds"
 # The chip takes the lower-power block without changing its floorplan: pins,
 # their order and the outline stay as the base layout has them.
 [frozen]
-start = "build/eco/final.def"
+start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the two-step rule read keeps the base revision's outline and pins"
 

@@ -11,7 +11,7 @@ gds = "build/peak/flow/final.gds"
 # The drop is a full re-run inside the base outline, so pins, their order
 # and the outline must stay as the base layout has them.
 [frozen]
-start = "build/eco/final.def"
+start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the peak-rate revision keeps the base revision's outline and pins"
 
