@@ -154,7 +154,7 @@ The base revision is made in two speed grades, which differ only in the core clo
      - 2.98 ns
      - 9.0 ns
 
-A budget is the input and output delay of the interface, counted from the mean clock arrival at the block's registers (the backlog bus is an output only). The register port's budget is on ``ctl_clk``, which runs at 50 MHz in both grades, and scan shifts at 25 MHz in both. Everything that this document counts in cycles is the same number of cycles in both grades, for example the pop latency of 4 or 5 cycles, 16 cycles per classified frame and one release a cycle. At 135 MHz each of these takes 115/135 of the time.
+A budget is the input and output delay of the interface, counted from the mean clock arrival at the block's registers (the backlog bus is an output only). The register port's budget is on ``ctl_clk``, which runs at 50 MHz in both grades, and scan shifts at 25 MHz in both. Everything that this document counts in cycles is the same number of cycles in both grades, for example the pop latency of 4 cycles, 16 cycles per classified frame and one release a cycle. At 135 MHz each of these takes 115/135 of the time.
 
 Header stream
 -------------
@@ -172,7 +172,7 @@ The parser extracts the following fields. Offsets are bytes from the start of th
    * - Field
      - Rule
    * - VLAN tag
-     - Bytes 12 and 13 equal to 0x8100 mark an 802.1Q tag. Then ``vlan_valid`` is 1, the PCP is byte 14 bits 7 to 5, the VID is the low 12 bits of bytes 14 and 15, and the type/length field moves to bytes 16 and 17. The L3 offset is 14 untagged and 18 tagged.
+     - Bytes 12 and 13 equal to 0x8100 mark an 802.1Q tag when at least 16 bytes were received. Then ``vlan_valid`` is 1, the PCP is byte 14 bits 7 to 5, the VID is the low 12 bits of bytes 14 and 15, and the type/length field moves to bytes 16 and 17. The L3 offset is 14 untagged and 18 tagged.
    * - EtherType
      - A type/length value of 0x0600 or more is an EtherType.
    * - LLC DSAP
@@ -218,7 +218,7 @@ Rules are numbered 0 to 191. Each rule is a 256-bit word written through the sta
      - When enabled, an IPv4 frame with ``tos_lo`` <= (ToS AND ``tos_mask``) <= ``tos_hi``
    * - ``etype``, ``etype_mode``
      - 187:172, 189:188
-     - Mode 0 any frame, 1 an EtherType frame with this EtherType, 2 an LLC frame whose DSAP equals ``etype[7:0]``, 3 no frame
+     - Mode 0 any frame, 1 an EtherType frame with this EtherType, 2 an LLC frame whose DSAP equals ``etype[7:0]``, 3 no frame. Mode 1 needs an ``etype`` of 0x0600 or more.
    * - ``vid``, ``vlan_mode``
      - 203:192, 205:204
      - Mode 0 any frame, 1 untagged frames only, 2 tagged frames, 3 tagged frames with this VID
@@ -240,6 +240,8 @@ A frame goes to the flow of the matching valid rule with the highest ``rule_prio
 For example, rule 3 (priority 5, flow 2) and rule 65 (priority 5, flow 7) both match a UDP frame, and rule 100 (priority 4, flow 9) matches it too. The frame goes to flow 2. If rule 100 had priority 6, it would go to flow 9.
 
 Classification runs in passes of 64 cycles over the whole table, each against up to ``DESC_PER_PASS`` (D) held frames. Passes run back to back, so with a steady stream and an unchanging table D frames are classified every 64 cycles, 16 cycles per frame at D = 4. Frames leave classification in arrival order. A rule command takes a slot between two passes, and each slot delays the following passes by its length (see the plan's match path section).
+
+Counting the edge that takes a lone frame's last beat as edge 0, its queued state (``bklg_bytes``, ``REG_QCOUNT``) is loaded at edge 76 and first sampled at edge 77 (79 and 80 at ``cqm_lp``). A lone frame that is released is first offered after edge 77 (80 at ``cqm_lp``).
 
 A rule change is atomic for a pass. A pass compares every frame against either the old rule or the new one, never a mix of the two or of their valid bits.
 
@@ -264,16 +266,16 @@ The queue manager holds up to 1,024 descriptors in 16 FIFO queues, one per flow.
 Pop port
 ~~~~~~~~
 
-A pop request is accepted in a cycle where ``pop_req_valid`` and ``pop_req_ready`` are both high. Each accepted request gets exactly one response, in acceptance order, with ``pop_rsp_flow`` equal to the requested flow. A request to an empty queue gets ``pop_rsp_empty`` high with handle and length zero. The response comes 4 cycles after acceptance, or 5 when the request follows a request for the same flow in the cycle before, which is held for one cycle. A flow may be popped every other cycle, and requests to different flows may come every cycle. The queue manager's section of the plan gives the stalls and the sustained rates.
+A pop request is accepted in a cycle where ``pop_req_valid`` and ``pop_req_ready`` are both high. Each accepted request gets exactly one response, in acceptance order, with ``pop_rsp_flow`` equal to the requested flow. A request to an empty queue gets ``pop_rsp_empty`` high with handle and length zero. The response comes 4 cycles after acceptance, and one cycle later for each cycle that the request waits at decode. A request waits one cycle when the pop decoded in the cycle before was for the same flow, it waits behind earlier requests that wait, and it waits in the stalls that the plan lists. So requests for one flow in three consecutive cycles are answered after 4, 5 and 6 cycles. A flow may be popped every other cycle, and requests to different flows may come every cycle. A request may be withdrawn or changed before it is accepted. The queue manager's section of the plan gives the stalls and the sustained rates.
 
-``pop_req_ready`` is low while the core is in reset, and falls when the descriptor macro that a pop would use cannot also take the write that the pop causes.
+``pop_req_ready`` is low while the core is in reset and while the queue of two waiting requests could not take one more.
 
 Release port
 ~~~~~~~~~~~~
 
 Every discarded frame's handle leaves on the release port with its cause, in the order in which the frames were discarded. The port follows the valid/ready rule. A handle is taken at a rising edge of ``core_clk`` where ``pop_rel_valid`` and ``pop_rel_ready`` are both high. Once ``pop_rel_valid`` is high, it stays high with ``pop_rel_handle`` and ``pop_rel_cause`` unchanged until the handle is taken. If another handle waits, it is offered in the cycle after that edge, so with ``pop_rel_ready`` held high the channel moves one release a cycle, sixteen times the classification rate. ``pop_rel_valid`` never waits for ``pop_rel_ready``, and it falls only after the edge at which the last waiting handle is taken.
 
-While ``pop_rel_ready`` is low, releases wait in a FIFO of four. When it is full, decisions stop, classification stops taking frames and ``hdr_tready`` eventually falls. Pops go on. No handle is lost or sent twice. For example, if the FIFO has filled with ready low and ready is then held high from cycle t, the four handles are taken at the edges that end cycles t, t + 1, t + 2 and t + 3.
+While ``pop_rel_ready`` is low, releases wait in a FIFO of four. When it is full, a frame that is to be released waits, and every frame behind it, so classification stops taking frames and ``hdr_tready`` eventually falls. A frame that is to be queued is still queued. Pops go on. No handle is lost or sent twice. For example, if the FIFO has filled with ready low and ready is then held high from cycle t, the four handles are taken at the edges that end cycles t, t + 1, t + 2 and t + 3.
 
 Register port
 -------------
@@ -458,7 +460,7 @@ Command 2 clears rule i's valid bit between two passes. Command 3 loads the stag
 Resets
 ------
 
-Each reset acts on its own domain. SRAM contents survive both.
+Each reset acts on its own domain. SRAM contents survive both. A core reset that cuts a commit leaves that rule's row undefined until it is committed again.
 
 .. list-table::
    :header-rows: 1

@@ -164,7 +164,7 @@ The channel buffers are named apart from the nets they drive (``channel_clock_bu
      - 0.008
      -
 
-The tree has 2,089 buffers. Of these, 2,060 serve the 9,250 flops of ``core_clk`` in 9 to 11 levels and 29 serve the 131 flops of ``ctl_clk`` in 4 levels. The clock report counts the 14 SRAM clock pins among the registers of ``core_clk``. The slowest insertion delay, 1.943 ns, is 1.06 ns inside the 3.0 ns that the burst builder allows, so no trunk of our own was needed.
+The tree has 2,089 buffers. Of these, 2,060 serve the 9,250 flops of ``core_clk`` in 9 to 11 levels and 29 serve the 131 flops of ``ctl_clk`` in 4 levels. The clock report gives the 14 SRAM clock pins lines of their own, apart from the registers of ``core_clk``. The slowest insertion delay, 1.943 ns, is 1.06 ns inside the 3.0 ns that the burst builder allows, so no trunk of our own was needed.
 
 Parasitics and timing repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -245,8 +245,10 @@ entries shift up and the next entry is loaded into the output flops, so the
 channel moves one release a cycle. The offer is cleared only at an edge that
 leaves the FIFO empty. A handle decided at that same edge, or on an idle
 channel, is first offered in the second cycle after its decision edge.
-While the FIFO is full, decisions stop, the frame FIFO fills, ``pol_ready``
-falls and the back-pressure reaches the header stream. Pops go on.
+While the FIFO is full, a frame that is to be released waits, and every
+frame behind it, so the frame FIFO fills, ``pol_ready`` falls and the
+back-pressure reaches the header stream. A frame that is to be queued is
+still queued. Pops go on.
 
 ``pop_rel_ready`` feeds the count, the shift enables and the output flops'
 next state through a few gates, and reaches no output before the next edge.
@@ -302,6 +304,8 @@ requested pops without a gap, with no frames arriving:
    * - Four flows at random
      - 313
      - 0.78
+
+These are measurements of that fill, not limits.
 
 One flow is served every other cycle, as the chained read allows. Across
 flows the rate is set by the write-back of freed descriptors: each pop
@@ -393,7 +397,8 @@ Requests that meet
      - Queued frames stay; later frames of the flow are released with cause 2
        until pops bring the count below the limit.
    * - Release channel held off
-     - Releases wait in order in the FIFO of 4; then decisions stop and
+     - Releases wait in order in the FIFO of 4. Once it is full, a frame
+       that is to be released waits with every frame behind it, and
        ``pol_ready`` falls. Pops continue. No handle is lost or sent twice.
 
 Model checking

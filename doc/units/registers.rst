@@ -278,11 +278,12 @@ bridge and the hub, together with the rest of the core.
 the port takes no request. A request raised in the first cycle after
 ``ctl_rst_n`` rises is started at the fifth rising edge of ``ctl_clk`` after
 the rise (two edges in the reset synchronizer, two to refill the busy
-synchronizer, one to start) and, with the core idle, acknowledged at the
-tenth. If the core is still busy with an access from before the reset, such as
-a commit waiting for its slot, the start waits until that access has finished
-and the low busy level has passed the synchronizer. The late acknowledge of
-the old access is therefore never taken for the new one.
+synchronizer, one to start). With the core idle, the bridge raises ``reg_ack``
+at the tenth edge, which the host first sees at the eleventh. If the core is
+still busy with an access from before the reset, such as a commit waiting for
+its slot, the start waits until that access has finished and the low busy level
+has passed the synchronizer. The late acknowledge of the old access is
+therefore never taken for the new one.
 
 An access in flight when the control reset hits is dropped on the control side
 and never acknowledged. If its request level had reached the core side, which
@@ -306,11 +307,12 @@ sees the lowered request and does not carry out the same access again.
 
 An access in flight when the core reset hits completes after the reset, with
 its own address and data, and is acknowledged once. If the core had already
-carried it out but the acknowledge had not reached the control side, the
-reset has undone it and it is carried out once more. If the acknowledge had
-reached the control side, it is not repeated. A rule command cut by a core
-reset is carried out again after it and finds the staging buffer cleared, so
-it ends with the error flag set and the host must stage the rule again. Read
+carried it out but the acknowledge had not reached the control side, the reset
+has undone it and it is carried out once more. If the acknowledge had reached
+the control side, it is not repeated. A rule command cut by a core reset is
+carried out again after it and finds the staging buffer cleared, so it ends
+with the error flag set and the host must stage the rule again. A commit cut by
+a core reset leaves that rule's row undefined until it is committed again. Read
 data that has been acknowledged is never changed by a core reset.
 
 Where requests meet

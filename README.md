@@ -17,8 +17,8 @@ Figures of the first four levels are from run 11 (`runs/12_release_1_3_1.rst`): 
 | Core clock 8.70 ns (`cqm_135`: 7.40 ns), control clock 20.0 ns, setup | +1.128 ns | +0.962 ns | +0.350 ns | +1.077 ns | +0.615 ns |
 | Hold | +0.079 ns | +0.085 ns | +0.077 ns | +0.086 ns | +0.088 ns |
 | Throughput: 16 cycles a frame or fewer with a full table (bench) | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 |
-| Pop latency at most 5 cycles, a flow every other cycle, one release a cycle (bench) | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 |
-| Lone frame classified 71 cycles after its last beat, 74 at `cqm_lp` (bench: queued 6 cycles later) | 77 cycles | 77 | 77 | 80 | 77 |
+| Pop latency at most 5 cycles without contention, a flow every other cycle, one release a cycle (bench) | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 | 5, 2, 1 |
+| Lone frame classified 71 cycles after its last beat, 74 at `cqm_lp` (bench: the edge at which its queued state is first sampled, counting the edge that takes its last beat as edge 0) | 77 cycles | 77 | 77 | 80 | 77 |
 | Power on the workload: at most 80.0 mW for `cqm_lp` | 95.1 mW | 95.8 mW | 112.5 mW | 78.1 mW | 95.9 mW |
 | Utilization of the scan netlist: 51% for the base, about 55% for the peak-rate revision | 50.7% | 54.5% | 50.9% | 53.4% (648 flops more, base outline) | 51.0% (own outline) |
 | Site density at most 65% (plan) | 58.6% | 63.2% | 59.7% | 61.9% | 59.0% |
