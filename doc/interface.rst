@@ -275,7 +275,7 @@ Release port
 
 Every discarded frame's handle leaves on the release port with its cause, in the order in which the frames were discarded. The port follows the valid/ready rule. A handle is taken at a rising edge of ``core_clk`` where ``pop_rel_valid`` and ``pop_rel_ready`` are both high. Once ``pop_rel_valid`` is high, it stays high with ``pop_rel_handle`` and ``pop_rel_cause`` unchanged until the handle is taken. If another handle waits, it is offered in the cycle after that edge, so with ``pop_rel_ready`` held high the channel moves one release a cycle, sixteen times the classification rate. ``pop_rel_valid`` never waits for ``pop_rel_ready``, and it falls only after the edge at which the last waiting handle is taken.
 
-While ``pop_rel_ready`` is low, releases wait in a FIFO of four. When it is full, a frame that is to be released waits, and every frame behind it, so classification stops taking frames and ``hdr_tready`` eventually falls. A frame that is to be queued is still queued. Pops go on. No handle is lost or sent twice. For example, if the FIFO has filled with ready low and ready is then held high from cycle t, the four handles are taken at the edges that end cycles t, t + 1, t + 2 and t + 3.
+While ``pop_rel_ready`` is low, releases wait in a FIFO of four. When it is full, a frame that is to be released waits, and every frame behind it, so classification stops taking frames and ``hdr_tready`` eventually falls. A frame that is to be queued is still queued. Pops go on, each answered as without contention. No handle is lost or sent twice. For example, if the FIFO has filled with ready low and ready is then held high from cycle t, the four handles are taken at the edges that end cycles t, t + 1, t + 2 and t + 3.
 
 Register port
 -------------
@@ -509,7 +509,7 @@ Where requests meet
    * - Equal priorities across rows
      - The earlier row, which is the lower index, wins.
    * - Release channel held off
-     - Releases wait in order. Back-pressure reaches ``hdr_tready``. Pops continue.
+     - Releases wait in order. Once the FIFO is full, a frame that is to be released waits with every frame behind it, and back-pressure reaches ``hdr_tready``. Pops continue, each answered as without contention.
 
 The 2,048-descriptor derivative
 -------------------------------

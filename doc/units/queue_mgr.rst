@@ -206,14 +206,28 @@ preferred macro, that macro's never-used indices, the cache of the other
 macro, the other macro's never-used indices. The preferred macro alternates
 with each enqueue, so that a flow's frames alternate between the macros.
 
-A freed descriptor enters its macro's cache when its pop returns. When a
-cache holds 4 or more indices, no frame is waiting and the write buffer holds
-fewer than 2 entries, the top index is spilled onto the macro's linked free
-list with a next-only write. When a cache is empty, the macro's never-used
-indices are exhausted, its free list is not empty and its write buffer is
-empty, the list head is read back into the cache (a refill, 3 cycles). The
-free lists are only reached once all 1,024 descriptors have been used since
-reset, and nothing depends on what the macros held before the reset.
+A freed descriptor enters its macro's cache when its pop returns. The top
+index of a cache is spilled onto its macro's linked free list with a
+next-only write when all of these hold:
+
+* the cache holds 4 or more indices,
+* the macro has no refill in progress,
+* the macro's write buffer holds fewer than 2 entries,
+* no enqueue of the same cycle uses that macro.
+
+An enqueue uses a macro when it takes that macro's descriptor or writes the
+link behind an old tail in that macro, because either would need the same
+cache top or the same write-buffer slot as the spill. A frame that waits at
+the head of the frame FIFO does not hold the spills back. For example, while
+a release waits for room in a full release FIFO, the descriptors that pops
+free still go to the free lists, and pops go on as they do when no frame
+waits.
+
+When a cache is empty, the macro's never-used indices are exhausted, its free
+list is not empty and its write buffer is empty, the list head is read back
+into the cache (a refill, 3 cycles). The free lists are only reached once all
+1,024 descriptors have been used since reset, and nothing depends on what the
+macros held before the reset.
 
 Decisions
 ~~~~~~~~~
@@ -248,7 +262,9 @@ channel, is first offered in the second cycle after its decision edge.
 While the FIFO is full, a frame that is to be released waits, and every
 frame behind it, so the frame FIFO fills, ``pol_ready`` falls and the
 back-pressure reaches the header stream. A frame that is to be queued is
-still queued. Pops go on.
+still queued. The waiting frame does not hold back the spills of the free
+caches, so pops go on while the channel is held off, each answered as
+without contention.
 
 ``pop_rel_ready`` feeds the count, the shift enables and the output flops'
 next state through a few gates, and reaches no output before the next edge.
@@ -399,7 +415,8 @@ Requests that meet
    * - Release channel held off
      - Releases wait in order in the FIFO of 4. Once it is full, a frame
        that is to be released waits with every frame behind it, and
-       ``pol_ready`` falls. Pops continue. No handle is lost or sent twice.
+       ``pol_ready`` falls. Pops continue, each answered as without
+       contention. No handle is lost or sent twice.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -469,9 +486,12 @@ at this size.
 Decisions taken in writing the models: the pop goes first when a pop and
 an enqueue meet on one flow; a descriptor is freed when its pop returns, not
 at decode; every field is forwarded, not only the next field; a spill needs
-a write buffer below 2 entries and a refill an empty one, so that a refill
-never meets a waiting write to the list head; a release is taken in a cycle
-where valid and ready are both high, with valid held until then.
+a write buffer below 2 entries, no refill in progress in its macro and no
+enqueue that uses its macro in the same cycle, and a refill needs an empty
+write buffer, so that a refill never meets a waiting write to the list head
+and a spill never competes with an enqueue for the cache top or a buffer
+slot; a release is taken in a cycle where valid and ready are both high, with
+valid held until then.
 
 Findings and the tests that cover them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

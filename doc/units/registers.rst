@@ -249,7 +249,12 @@ Resets
 Each reset acts on its own domain. The control reset resets the control side
 of the bridge only: the pin registers, the request level, ``reg_ack`` and the
 busy and acknowledge synchronizers. The core reset resets the core side of the
-bridge and the hub, together with the rest of the core.
+bridge and the hub, together with the rest of the core. The eight staging
+words are the rule macros' write data, so they take the core reset through the
+copy whose assertion is also synchronized to ``core_clk`` (see Clocks and
+resets). They clear just after the first or second ``core_clk`` edge after
+``core_rst_n`` falls, so the write data never changes between clock edges, and
+they release with the rest of the core.
 
 .. list-table::
    :header-rows: 1
