@@ -277,3 +277,33 @@ This review read the derivative's plan against the requirements, the interface s
      - serious
      - The frame counts reset to 0, and the limit and the free count to 2,048.
      - The ``core_reset`` run at ``cqm_2k``: a reset after 1,500 frames of a fill, every count read at 0 and the limits and the free count at 2,048, then a fill to 2,049 frames and a drain. The bench's register checks judge every count against the frames held.
+
+Later defects
+-------------
+
+Rows 38 to 40 are defects of the design and its build that the reviews above did not find.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - ``REG_QLIMIT`` 9 is 0 and ``pop_rel_ready`` is held low. Four releases of flow 9 fill the release FIFO, and a fifth frame of flow 9 waits at the head of the frame FIFO. A spill needs no frame waiting, so the descriptors freed by pops of flow 14 fill both free caches to 8, the cache stall holds every pop at decode and ``pop_req_ready`` stays low. The last two accepted pops get no response until ``pop_rel_ready`` rises.
+     - serious
+     - A cache spills when it holds 4 or more indices, its macro has no refill in progress, its write buffer holds fewer than 2 entries and no enqueue of that cycle uses the macro. A waiting frame does not hold the spills back.
+     - ``queues`` run: pops continue with the release channel held (``fill_free_cache`` rewritten), and the ``release`` run's held-channel case.
+   * - 39
+     - ``core_rst_n`` falls a few tenths of a nanosecond before the ``core_clk`` edge at which a commit of rule 100 writes macro 2 of bank 1 at row 33. The reset clears ``bank_row``, ``bank_wr_en`` and the staging words at once, and they reach ``A_ADDR``, ``A_WEN`` and ``A_DIN`` with no flop between, inside the macro's setup and hold window. The macro can write row 32, 1 or 0, or a macro that was not being written, with data partly zero. A reset during a pass meets the macros in the same way.
+     - minor
+     - A second core reset of ``cqm_reset_sync``, whose assertion is also synchronized to ``core_clk``, clears the slot step counter, ``bank_rd_en``, ``bank_row`` and ``bank_wr_en`` in ``cqm_pass_ctrl`` and the staging words in ``cqm_regs``. A reset changes no row but the one that a cut commit was writing.
+     - ``core_reset`` run: reset asserted between ``core_clk`` edges during a commit slot and during a pass, with the testbench check that the rule macros' inputs change only at a rising ``core_clk`` edge.
+   * - 40
+     - ``make peak-src`` applies ``eco/peak_rate.patch`` with no fuzz. Two of its fourteen hunks, both in ``model/gen_cases.py``, fail once the case generator has the depth cases of release 1.4, so the peak-rate layout, ``make signoff`` and ``make release`` stop. CI builds no patched copy and passes.
+     - serious
+     - The patch is renewed, and CI builds every level's patched copy, so a patch that no longer applies fails CI.
+     - CI builds every level's patched copy (``make patched-copies``).
