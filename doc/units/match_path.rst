@@ -311,7 +311,7 @@ Reset
 
 The core reset clears the sequencing, the count of the next set, the side FIFO pointers, the result records, the 192 valid bits, the comparator pipeline flags and ``cls_valid``. Keys, handles and rule words are not cleared, and the macros keep their contents, so every rule is invalid until it is committed again. Frames inside the path are lost with the rest of the core's state, and a command in flight is abandoned, as the registers are reset too. ``desc_ready`` and ``cls_valid`` are low during the reset. ``desc_ready`` stays low in the first cycle after the reset is released and rises in the second.
 
-The slot step counter, ``bank_rd_en``, ``bank_row`` and ``bank_wr_en`` drive the macros' enables and address with no flop between, so they take the core reset through the copy whose assertion is also synchronized to ``core_clk`` (see Clocks and resets). They clear just after the first or second ``core_clk`` edge after ``core_rst_n`` falls and release with the rest of the core. The macros' inputs therefore change only just after a clock edge, also when a reset asserts, and a reset changes no row other than the one that a commit cut by it was writing. In the one or two cycles before these flops clear, that commit may write its own row again with words of the same command, and the row is undefined until it is committed again. The write data comes from the staging words, which the registers clear in the same way.
+The slot step counter, ``bank_rd_en``, ``bank_row`` and ``bank_wr_en`` drive the macros' enables and address with no flop between, so they take the core reset through the copy whose assertion is also synchronized to ``core_clk`` (see Clocks and resets). They clear just after the second ``core_clk`` edge after ``core_rst_n`` falls (the third when the first flop samples the fall too late) and release with the rest of the core. The macros' inputs therefore change only just after a clock edge, also when a reset asserts, and a reset changes no row other than the one that a commit cut by it was writing. Until these flops clear, that commit may write its own row again with words of the same command, and the row is undefined until it is committed again. The write data comes from the staging words, which the registers clear in the same way.
 
 Sizes
 ~~~~~

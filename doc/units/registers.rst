@@ -252,9 +252,10 @@ busy and acknowledge synchronizers. The core reset resets the core side of the
 bridge and the hub, together with the rest of the core. The eight staging
 words are the rule macros' write data, so they take the core reset through the
 copy whose assertion is also synchronized to ``core_clk`` (see Clocks and
-resets). They clear just after the first or second ``core_clk`` edge after
-``core_rst_n`` falls, so the write data never changes between clock edges, and
-they release with the rest of the core.
+resets). They clear just after the second ``core_clk`` edge after
+``core_rst_n`` falls (the third when the first flop samples the fall too
+late), so the write data never changes between clock edges, and they release
+with the rest of the core.
 
 .. list-table::
    :header-rows: 1
