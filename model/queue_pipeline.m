@@ -481,6 +481,9 @@ begin
   -- enqueue decision, after the pop of the same cycle
   decided := false;
   committed := false;
+  for m: macro_t do
+    need[m] := 0;
+  end;
   if o.frame_valid then
     ff := o.frame_flow;
     pop_same := false;
@@ -583,10 +586,10 @@ begin
     undefine st.frame_handle;
   end;
 
-  -- spill: cache top onto the free list while no frame waits and the
-  -- buffer is short of the level at which pops wait
+  -- spill: cache top onto the free list unless this cycle's enqueue uses
+  -- the macro, while the buffer is short of the level at which pops wait
   for m: macro_t do
-    if !o.frame_valid & o.cache[m].count >= SPILL_LEVEL & o.refill[m] = 0
+    if !(committed & need[m] > 0) & o.cache[m].count >= SPILL_LEVEL & o.refill[m] = 0
        & o.wb[m].count < WB_STALL - 1 then
       spill[m] := true;
       c := o.cache[m].entry[o.cache[m].count - 1];
