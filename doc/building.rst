@@ -3,7 +3,7 @@ Building and checking CQM
 
 Every result of the repository is rebuilt by ``make`` from a clean checkout. The build folder is ``build/``, which may be a link to a larger disk. Each stage is redone when the content of its inputs changes.
 
-The test command, which CI runs through ``.ci/run``, is ``make ci``. It checks the generated test cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks on the base revision, and takes the layout flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL and the sign-off command's early checks. The 135 MHz grade gets the same layout steps in its patched copy, after a check of its sign-off configuration, and its bench runs at 7.40 ns. ``cqm_lp`` gets them in its own copy too, after the lint of that copy against release 1.1 and a check that its model gives the committed cases, followed by the bench on its RTL and the short comparison with release 1.1. The 2,048-descriptor derivative ``cqm_2k`` gets them in its copy after its lint, with the queue macros' paths at placement, followed by its bench, the bench built for the wrong depth on both RTLs, and the short comparison with release 1.1. The function checks and the four flows run side by side, three at a time.
+The test command, which CI runs through ``.ci/run``, is ``make ci``. It checks the generated test cases against their generator, builds the peak-rate copy with its own cases and runs its bench, runs the sign-off command's lock, design, bench, coverage and mutant checks on the base revision, and takes the layout flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL and the sign-off command's early checks. The 135 MHz grade gets the same layout steps in its patched copy, after a check of its sign-off configuration, and its bench runs at 7.40 ns. ``cqm_lp`` gets them in its own copy too, after the lint of that copy against release 1.1 and a check that its model gives the committed cases, followed by the bench on its RTL and the short comparison with release 1.1. The 2,048-descriptor derivative ``cqm_2k`` gets them in its copy after its lint, with the queue macros' paths at placement, followed by its bench, the bench built for the wrong depth on both RTLs, and the short comparison with release 1.1. Every level's patched copy is built, so a patch that no longer applies fails CI. The function checks, the peak-rate copy and the four flows run side by side, three at a time.
 
 Make targets
 ------------
@@ -21,14 +21,8 @@ Make targets
      - the bench at both core periods on the RTL and on copies of the register crossing one control edge longer and shorter
    * - ``make model``
      - the Murphi models of the queue manager (installs rumur if missing)
-   * - ``make r10-layout``
-     - the release-1.0 base layout, rebuilt in ``build/r10/`` and checked against the handed-off DEF
-   * - ``make eco-layout``
-     - release 1.1 of the base revision, the metal-only change of that layout, in ``build/eco/``
-   * - ``make eco-timing``, ``make eco-timing-routed``
-     - timing of the changed connections before and after routing
-   * - ``make views``
-     - the base revision's hand-off views in ``build/views/``
+   * - ``make final views``
+     - the base revision to GDS in ``build/flow/`` and its hand-off views in ``build/views/`` (any flow target, such as ``place`` or ``route``, by name)
    * - ``make peak-final peak-gds peak-views``
      - the peak-rate revision to GDS and its views, from a patched copy in ``build/peak/``
    * - ``make g135-final g135-views``
@@ -74,3 +68,5 @@ Tools and run times
 The project needs the sign-off command ``signoff`` (configured in ``signoff/``), OpenROAD-flow-scripts with the IHP SG13G2 platform, OpenROAD, KLayout, Verilator, ngspice and Python 3. Synthesis, place and route, simulation and equivalence run on the tools listed with their versions in ``tools/README.rst``, which also says which tool runs each step.
 
 ``make signoff`` builds the five layouts side by side, then runs the sign-off command on the levels two at a time (``SIGNOFF_PARALLEL``), seven threads each, and then the project's own checks. ``runs/12_release_1_3_1.rst`` gives the time and memory that each level took in run 11.
+
+The metal-only change of release 1.1 (``eco/release.mk`` with its scripts) and the checks of the earlier layouts' checksums are outside the build since every level is laid out in full again. They last ran at commit 7ccf5dc, where ``make eco-layout`` rebuilt the release-1.0 layout and applied the change.

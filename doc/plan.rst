@@ -463,6 +463,11 @@ Verification
 
 ``make 2k-lint`` lints the copy's RTL with every warning class on, beside release 1.1 linted the same way, and fails on any warning that release 1.1 does not also give. The two are compared line by line, except for the bit range after a signal name, which moves with the wider register fields. The copy gives 10 warnings, each also given by release 1.1 (unused package constants and unused bits of the register write data). A copy whose ``REG_QLIMIT`` write takes bits 10 to 0 again fails it with a width warning. The bench runs on the copy with the copy's cases, at the depth that the level's design file gives it (``make 2k-bench``). The comparison with release 1.1 follows the rules of the interface specification.
 
+Mends in every level
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 also mends two faults of the RTL that every level carries: a free cache now spills while a frame waits at the head of the frame FIFO (queue manager section), and the flops that drive the rule macros' pins take the core reset through the copy that asserts on a clock edge (Clocks and resets). ``rtl/`` and ``model/`` hold release 1.1 with these mends, and the comparisons of ``cqm_lp`` and ``cqm_2k`` with release 1.1 run against that RTL. Since the mends change logic, every level is laid out again in full from its RTL in its own outline, pins, macros and grid, the base revision included. The metal-only change of release 1.1, the rebuild of the release-1.0 layout that it starts from and the checksums of the earlier layouts stay in ``eco/``, outside the build and CI, and last ran at commit 7ccf5dc.
+
 Verification
 ------------
 
