@@ -20,6 +20,10 @@ BENCH_MODELS = \
 BENCH_RTL := rtl/cqm_pkg.sv $(filter-out rtl/cqm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB := tb/cqm_tb.sv $(wildcard tb/*.svh)
 
+# The watch on the rule macros' pins is bound inside the design, which the sign-off command's
+# bench may not be, so it is a file and a define of these builds alone.
+BENCH_WATCH := tb/cqm_tb_pins.sv
+
 # files of an analysis build beside the bench, with their defines
 BENCH_EXTRA ?=
 BENCH_EXTRA_DEFINES ?=
@@ -28,11 +32,11 @@ BENCH_EXTRA_DEFINES ?=
 
 bench-build: $(BENCH_DIR)/cqm_tb_sim
 
-$(BENCH_DIR)/cqm_tb_sim: $(BENCH_RTL) $(BENCH_TB) $(BENCH_EXTRA) tb/sg13g2_slgcp_1.v $(BENCH_DESIGN)
+$(BENCH_DIR)/cqm_tb_sim: $(BENCH_RTL) $(BENCH_TB) $(BENCH_WATCH) $(BENCH_EXTRA) tb/sg13g2_slgcp_1.v $(BENCH_DESIGN)
 	@test -n "$(BENCH_DEFINES)" || { echo "no bench defines in $(BENCH_DESIGN)"; exit 1; }
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-	  +define+FUNCTIONAL $(BENCH_DEFINES) $(BENCH_EXTRA_DEFINES) --top-module cqm_tb -Itb --Mdir $(BENCH_DIR) -o cqm_tb_sim \
-	  $(BENCH_MODELS) $(BENCH_RTL) tb/cqm_tb.sv $(BENCH_EXTRA) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
+	  +define+FUNCTIONAL +define+CQM_PIN_WATCH $(BENCH_DEFINES) $(BENCH_EXTRA_DEFINES) --top-module cqm_tb -Itb --Mdir $(BENCH_DIR) -o cqm_tb_sim \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_WATCH) tb/cqm_tb.sv $(BENCH_EXTRA) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
 
 # every run must end with BENCH PASS; the simulator's own closing lines start with "- "
 bench: $(BENCH_DIR)/cqm_tb_sim

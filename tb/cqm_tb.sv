@@ -110,6 +110,23 @@ module cqm_tb;
     cycle <= cycle + 1;
   end
 
+  // rule macro pin watch: edge times and faults, in the builds of tb/bench.mk only
+`ifdef CQM_PIN_WATCH
+  always @(posedge core_clk) begin
+    cqm_tb_pins::edge_time = $realtime;
+    if (core_rst_n !== 1'b1) begin
+      cqm_tb_pins::armed = 1'b1;
+    end
+    while (cqm_tb_pins::faults.size() != 0) begin
+      fail(cqm_tb_pins::faults.pop_front());
+    end
+  end
+
+  always @(test_mode) begin
+    cqm_tb_pins::test_mode_time = $realtime;
+  end
+`endif
+
   function automatic logic [63:0] noise();
     noise_state = noise_state ^ (noise_state << 13);
     noise_state = noise_state ^ (noise_state >> 7);
@@ -143,6 +160,9 @@ module cqm_tb;
       return;
     end
     finished = 1'b1;
+`ifdef CQM_PIN_WATCH
+    $display("%s: %0d changes at the rule macros' pins, each checked against the core_clk edges", test_name, cqm_tb_pins::changes);
+`endif
     if (error_count != 0) begin
       $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
     end else begin
@@ -305,7 +325,7 @@ module cqm_tb;
           release_burst(int'(p2));
         end
         OP_CORE_RESET: begin
-          core_reset_assert();
+          core_reset_assert(p2);
         end
         OP_CORE_RELEASE: begin
           core_reset_release(p2, p3);
@@ -344,6 +364,9 @@ module cqm_tb;
         end
         OP_CHECK_COUNTED: begin
           check_counted(int'(p2));
+        end
+        OP_CHECK_RESETS: begin
+          check_resets(int'(p2), int'(p3));
         end
         OP_POP_FIGURES: begin
           pop_figures();

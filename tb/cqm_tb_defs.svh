@@ -41,6 +41,7 @@ localparam logic [7:0] OP_SAME_FATE = 8'h46;
 localparam logic [7:0] OP_ALIGN = 8'h47;
 localparam logic [7:0] OP_CHECK_COUNTED = 8'h48;
 localparam logic [7:0] OP_POP_FIGURES = 8'h49;
+localparam logic [7:0] OP_CHECK_RESETS = 8'h4A;
 localparam logic [7:0] OP_NOTE = 8'h50;
 localparam logic [7:0] OP_WATCHDOG = 8'hFE;
 

@@ -305,10 +305,23 @@ task automatic read_choice(input logic [7:0] op, input logic [11:0] addr, input 
   end
 endtask
 
-// resets, asserted and released between clock edges
-task automatic core_reset_assert();
+// Resets, asserted and released between clock edges. A core reset comes 0.37 of a period after
+// the edge, or phase thousandths where given. Where the rule macros' pins are watched, it is
+// counted when some rule macro was set to write at the coming edge, or else to read, so that a
+// script can tell that its resets met commit slots and passes.
+int resets_in_writes = 0;
+int resets_in_reads = 0;
+
+task automatic core_reset_assert(input int phase);
   @(posedge core_clk);
-  #(core_period * 0.37);
+  #(core_period * ((phase == 0) ? 0.37 : real'(phase) / 1000.0));
+`ifdef CQM_PIN_WATCH
+  if (cqm_tb_pins::writing > 0) begin
+    resets_in_writes++;
+  end else if (cqm_tb_pins::reading > 0) begin
+    resets_in_reads++;
+  end
+`endif
   acked_before_reset = (reg_req === 1'b1 && reg_ack === 1'b1);
   access_exempt = 1'b1;
   core_rst_n = 1'b0;
@@ -535,6 +548,19 @@ task automatic watch_lone_frame(input int k);
   end
   lone_cycles = lateness;
   lone_frames++;
+endtask
+
+task automatic check_resets(input int writes, input int reads);
+`ifdef CQM_PIN_WATCH
+  $display("%s: %0d core resets between edges met a rule macro write, %0d a pass or read-back", test_name,
+           resets_in_writes, resets_in_reads);
+  if (resets_in_writes < writes || resets_in_reads < reads) begin
+    fail($sformatf("%0d core resets met a rule macro write and %0d a read, at least %0d and %0d expected: the sweep missed",
+                   resets_in_writes, resets_in_reads, writes, reads));
+  end
+`endif
+  resets_in_writes = 0;
+  resets_in_reads = 0;
 endtask
 
 task automatic check_counted(input int expected);
