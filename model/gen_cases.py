@@ -67,6 +67,7 @@ OP_SAME_FATE = 0x46
 OP_ALIGN = 0x47
 OP_CHECK_COUNTED = 0x48
 OP_POP_FIGURES = 0x49
+OP_CHECK_RESETS = 0x4A
 OP_NOTE = 0x50
 OP_WATCHDOG = 0xFE
 
@@ -155,6 +156,17 @@ BACKLOG_BITS = (cm.DESCRIPTORS * 2047).bit_length()
 
 # frames held before the core reset that cuts a fill short, more than the base revision can hold
 CUT_FILL_FRAMES = BASE_DESCRIPTORS + 476
+
+# Core resets between core_clk edges, in thousandths of a period after the edge. A commit of rule
+# 100 (bank 1, row 33) is raised with the path idle, and a reset follows it after each of these
+# numbers of core cycles, which cover its slot at 8.70 ns and at 7.40 ns. The kept rules share row
+# 33 in the other banks, or lie below it in bank 1, and are read back after the resets.
+RESET_PHASES = (300, 500, 700)
+SLOT_RESET_DELAYS = range(10, 14)
+# watchdog cycles for each of those resets and the traffic behind it, 1.5 times a round at 7.40 ns
+RESET_ROUND_CYCLES = 3600
+CUT_RULE = 100
+KEPT_RULES = (97, 99, 101, 4, 1)
 
 
 # frames that each counter must count, queued and released, so that its bit 7 is set
@@ -247,7 +259,13 @@ class Case:
         self.queues_known = True
         self.unknown = set()
         self.step = 0
+        self.watchdog = watchdog
         self.op(OP_WATCHDOG, 0, watchdog)
+
+    def more_watchdog(self, cycles):
+        """Cycles for a part of the run that its first watchdog does not count."""
+        self.watchdog += cycles
+        self.op(OP_WATCHDOG, 0, self.watchdog)
 
     def op(self, code, p1=0, p2=0, p3=0):
         assert 0 <= p1 < (1 << 24) and 0 <= p2 <= MASK32 and 0 <= p3 <= MASK32, (code, p1, p2, p3)
@@ -420,8 +438,8 @@ class Case:
 
     # resets
 
-    def core_reset(self, hold_cycles=6, header_edges=0, pop_edges=0):
-        self.op(OP_CORE_RESET)
+    def core_reset(self, hold_cycles=6, header_edges=0, pop_edges=0, phase=0):
+        self.op(OP_CORE_RESET, 0, phase)
         self.op(OP_WAIT, 0, hold_cycles)
         self.op(OP_CORE_RELEASE, 0, header_edges, pop_edges)
         self.model.core_reset()
@@ -1904,13 +1922,13 @@ def run_ctl_reset(folder):
     return case
 
 
-def core_reset_round(case, delay, index, old_word, new_word):
+def core_reset_round(case, delay, index, old_word, new_word, phase=0):
     """A core reset some cycles after a commit was raised: the commit is done once, before or after it."""
     case.install(index, old_word)
     case.stage(new_word)
     case.op(OP_REQ_START, cm.REG_RULE_CMD | (1 << 12), (cm.OP_COMMIT << 8) | index)
     case.op(OP_WAIT, 0, delay)
-    case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES)
+    case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES, phase=phase)
     case.op(OP_REQ_FINISH, 0, 0, MASK32)
     failed = (1 << 16) | (cm.OP_COMMIT << 8) | index
     case.op(OP_READ_CHOOSE, cm.REG_RULE_CMD, 0, failed)
@@ -2000,6 +2018,10 @@ def run_core_reset(folder):
     # a core reset at every point of a commit's round trip through the crossing
     for delay in range(2, 26):
         core_reset_round(case, delay, 130 + delay % 3, old_word, new_word)
+    case.op(OP_CHECK_RESETS, 0, 1, 0)
+    case.note()
+
+    resets_between_edges(case)
     case.note()
 
     # a core reset while idle, then a register access and a pop at once
@@ -2038,6 +2060,63 @@ def run_core_reset(folder):
     case.end()
     case.save(folder)
     return case
+
+
+def unused_rule_word(rng):
+    """A random rule word that matches no frame (EtherType mode 3), so that traffic never meets it."""
+    return rng.getrandbits(256) | (cm.ETYPE_NONE << 188)
+
+
+def traffic_after_reset(case, primary):
+    """A new primary flow, and frames queued on it and popped: the core works after a reset."""
+    case.write(cm.REG_CONFIG, primary)
+    for _ in range(4):
+        traffic_frame(case, range(10))
+    case.send()
+    case.settle(200)
+    case.drain()
+    case.read_counters([primary])
+
+
+def resets_between_edges(case):
+    """Core resets between core_clk edges, in commit slots and in passes.
+
+    A commit slot writes macros 0 to 3 of its row one per cycle, and every macro reads in every
+    cycle of a pass. The resets come at several points of the period, and those that meet a slot
+    may leave the cut rule with any mix of its old and new words. The rules that no command
+    touched must read back intact, and after each reset the core takes a new configuration and
+    traffic. The bench must have seen resets while a rule macro was set to write and while the
+    macros read.
+    """
+    rng = case.rng
+    case.more_watchdog(len(RESET_PHASES) * (len(SLOT_RESET_DELAYS) + 1) * RESET_ROUND_CYCLES)
+    for index in KEPT_RULES:
+        case.install(index, unused_rule_word(rng))
+    old_word, new_word = unused_rule_word(rng), unused_rule_word(rng)
+
+    # a commit of rule 100 cut in its slot
+    for phase in RESET_PHASES:
+        for delay in SLOT_RESET_DELAYS:
+            core_reset_round(case, delay, CUT_RULE, old_word, new_word, phase)
+            case.read_rule(KEPT_RULES[delay % len(KEPT_RULES)])
+            traffic_after_reset(case, delay % cm.FLOWS)
+        for index in KEPT_RULES:
+            case.read_rule(index)
+
+    # passes cut by a reset, with a header part way through
+    for phase in RESET_PHASES:
+        for _ in range(20):
+            traffic_frame(case, range(10))
+        cut = len(case.frames)
+        case.frame(received(ip_frame(1, flow_address(2), 17, 1, 2), 64, rng), dropped=True)
+        case.op(OP_SEND, 0, cut + 1)
+        case.op(OP_WAIT_BEAT, 0, cut, 3)
+        case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES, phase=phase)
+        for index in KEPT_RULES:
+            case.read_rule(index)
+        install_flow_rules(case, range(4), first_index=20)
+        traffic_after_reset(case, 9)
+    case.op(OP_CHECK_RESETS, 0, 2 * len(RESET_PHASES), len(RESET_PHASES))
 
 
 def cut_fill(case):
