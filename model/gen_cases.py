@@ -172,13 +172,13 @@ KEPT_RULES = (97, 99, 101, 4, 1)
 # frames that each counter must count, queued and released, so that its bit 7 is set
 COUNTER_FRAMES = 128
 
-# Free cache entries per macro, release FIFO entries, the pops that overfill one cache, and the
-# cycles from the start of those pops by which the first eight are answered. The stalled pops must
-# still be answered within the testbench's pop timeout once the cache spills again.
+# Free cache entries per macro, release FIFO entries, and pops of one macro while a frame waits
+# behind a full release FIFO: more than its cache holds, one every other cycle, and the cycles from
+# their start by which all of them are answered.
 FREE_CACHE = 8
 RELEASE_FIFO = 4
 FREE_CACHE_POPS = 12
-FREE_CACHE_WAIT = 24
+FREE_CACHE_WAIT = 2 * FREE_CACHE_POPS + POP_TIMING_CYCLES + 4
 
 # Release receivers: the testbench's release modes that stand for a burst builder whose ready is
 # always high, registered from the valid it saw, and random. Flow 9 is policed with an empty
@@ -2292,18 +2292,18 @@ def queue_every_descriptor(case, rng, past_limit=False):
     case.drain()
 
 
-def fill_free_cache(case, macro, pair, spare, filler, blocked):
-    """Pops of two flows whose descriptors are all in macro fill its free cache, which must then stall them.
+def pops_behind_full_release(case, macro, pair, spare, filler, blocked):
+    """Pops of two flows whose descriptors are all in macro, while a frame waits behind a full release FIFO.
 
-    A freed descriptor goes to the cache of its macro, and the cache spills onto the free list only
-    while no frame waits for a decision. With the release channel held off, frames of the blocked
-    flow fill the release FIFO and the next one waits, so nothing spills. The cache is empty after a
-    core reset as long as no descriptor of the macro was popped, and a pop is decoded only while the
-    cache has room for it and for every pop before it. Of twelve pops of the pair in turn, exactly
-    eight must be answered. Once the release channel moves again the cache spills and the other four
-    follow. A spare frame first moves the pair's descriptors off the macro's first index, so that no
-    cache entry holds an index equal to its own position.
+    With the release channel held off, frames of the blocked flow fill the release FIFO and the
+    next one waits for its decision. Pops go on all the same. Twelve pops of the pair in turn, one
+    every other cycle, must each be taken at once and answered 4 cycles after acceptance. Their
+    descriptors return to the macro's free cache, empty since the core reset, which holds eight, so
+    it must spill onto the free list while the frame waits. Once the channel moves, the waiting
+    frame is released too. A spare frame first moves the pair's descriptors off the macro's first index, so
+    that no cache entry holds an index equal to its own position.
     """
+    assert FREE_CACHE_POPS > FREE_CACHE
     frame_in_macro(case, spare, macro, filler)
     for _ in range(FREE_CACHE_POPS // 2):
         frame_in_macro(case, pair[0], macro, filler)
@@ -2315,12 +2315,13 @@ def fill_free_cache(case, macro, pair, spare, filler, blocked):
         flow_frame(case, blocked)
     case.send()
     case.settle(300)
-    case.pop_schedule([(pair[0], 0, POP_COUNT, 0), (pair[1], 0, POP_COUNT, 0)] * (FREE_CACHE_POPS // 2))
+    flags = POP_READY | POP_TIMING_FLAGS | POP_COUNT
+    pops = [(flow, 1, flags, POP_TIMING_CYCLES) for flow in pair]
+    case.pop_schedule(pops * (FREE_CACHE_POPS // 2))
     case.op(OP_WAIT, 0, FREE_CACHE_WAIT)
-    case.op(OP_CHECK_COUNTED, 0, FREE_CACHE)
+    case.op(OP_CHECK_COUNTED, 0, FREE_CACHE_POPS)
     case.op(OP_REL_READY, 0, 1)
     case.op(OP_WAIT_POPS)
-    case.op(OP_CHECK_COUNTED, 0, FREE_CACHE_POPS - FREE_CACHE)
     case.settle()
     case.queues_known = True
     for _ in range(FREE_CACHE_POPS // 2):
@@ -2502,15 +2503,15 @@ def run_queues(folder):
         case.note()
     case.read_counters()
 
-    # Free caches filled to their 8 entries, one macro at a time, from a core reset on. Then every
-    # descriptor is queued at once, so that each index that the caches and free lists hold must be
-    # there exactly once.
+    # Pops of each macro in turn while a frame waits behind a full release FIFO, from a core reset
+    # on. Then every descriptor is queued at once, so that each index that the caches and free lists
+    # hold must be there exactly once.
     case.core_reset()
     first_pair, second_pair, spare, filler, blocked = (12, 13), (10, 11), 7, 8, 9
     install_flow_rules(case, first_pair + second_pair + (spare, filler, blocked))
     case.write(cm.REG_POLICE_EN, 1 << blocked)
-    fill_free_cache(case, 1, first_pair, spare, filler, blocked)
-    fill_free_cache(case, 0, second_pair, spare, filler, blocked)
+    pops_behind_full_release(case, 1, first_pair, spare, filler, blocked)
+    pops_behind_full_release(case, 0, second_pair, spare, filler, blocked)
     case.drain()
     queue_every_descriptor(case, rng, past_limit=DEEPER)
     case.read_counters()
