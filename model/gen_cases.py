@@ -180,6 +180,14 @@ RELEASE_FIFO = 4
 FREE_CACHE_POPS = 12
 FREE_CACHE_WAIT = 2 * FREE_CACHE_POPS + POP_TIMING_CYCLES + 4
 
+# The burst builder's case of a held release channel: frames queued on the popped flow, frames
+# released at a queue limit of zero, the cycles from the last of them to the first pop, and the
+# cycles of pops every other cycle.
+HELD_QUEUED_FRAMES = 200
+HELD_RELEASED_FRAMES = 6
+HELD_POP_DELAY = 600
+HELD_POP_CYCLES = 300
+
 # Release receivers: the testbench's release modes that stand for a burst builder whose ready is
 # always high, registered from the valid it saw, and random. Flow 9 is policed with an empty
 # bucket (cause 0), flow 5 has a queue limit of zero (cause 2), and flows 4 and 7 are queued.
@@ -1753,7 +1761,7 @@ def fill_and_reuse(case):
 
 def run_release(folder):
     """The release channel held off: order, no loss, back-pressure, and pops that go on."""
-    case = Case("release", 707, 30000)
+    case = Case("release", 707, 37000)
     rng = case.rng
     install_flow_rules(case, range(12))
     case.write(cm.REG_POLICE_EN, 1 << 9)
@@ -1789,9 +1797,58 @@ def run_release(folder):
         case.drain()
     release_receivers(case)
     case.read_counters()
+    case.note()
+    pops_while_channel_held(case)
+    case.read_counters()
     case.end()
     case.save(folder)
     return case
+
+
+def pops_while_channel_held(case):
+    """The burst builder pops one flow every other cycle while the release channel is held.
+
+    From a core reset, rules 0 to 15 send frames tagged with VID 100 + f to flow f. Flow 14 holds
+    200 frames of 64 to 2,047 bytes, flow 9 has a queue limit of zero, and pop_rel_ready stays low.
+    Of six frames of flow 9, four fill the release FIFO and the fifth waits for its decision. 600
+    cycles later flow 14 is requested every other cycle for 300 cycles, each request held until it
+    is taken. All 150 must be taken at once and answered 4 cycles after acceptance. Then the four
+    waiting releases are taken one a cycle from the edge at which ready rises, and the other two
+    follow, all in order with cause 2.
+    """
+    rng = case.rng
+    case.core_reset()
+    for flow in range(cm.FLOWS):
+        case.install(flow, Rule(vlan_mode=cm.VLAN_VID, vid=100 + flow, rule_priority=100, flow=flow))
+
+    def tagged(flow, length):
+        data = ip_frame(ip_address(192, 168, 2, flow), flow_address(flow), vlan=(0, 100 + flow))
+        return case.frame(received(data, 64, rng), length=length)
+
+    for length in rng.sample(range(64, 2048), HELD_QUEUED_FRAMES):
+        tagged(14, length)
+    case.send()
+    case.settle()
+    case.write(cm.REG_QLIMIT + 9, 0)
+    case.op(OP_REL_READY, 0, 0)
+    for _ in range(HELD_RELEASED_FRAMES):
+        assert tagged(9, 64).causes == (cm.CAUSE_QUEUE_LIMIT,)
+    case.send()
+    case.settle(HELD_POP_DELAY)
+
+    pops = HELD_POP_CYCLES // 2
+    case.pop_schedule([(14, 1, POP_READY | POP_TIMING_FLAGS | POP_COUNT, POP_TIMING_CYCLES)] * pops)
+    case.op(OP_WAIT, 0, HELD_POP_CYCLES + POP_TIMING_CYCLES + 4)
+    case.op(OP_CHECK_COUNTED, 0, pops)
+    case.op(OP_POP_RATE, 0, 500, 500)
+    case.op(OP_REL_BURST, 0, RELEASE_FIFO)
+    case.op(OP_WAIT_POPS)
+    case.settle()
+    case.queues_known = True
+    for _ in range(pops):
+        case.model.pop(14)
+    case.read_counters([9, 14])
+    case.drain()
 
 
 def release_receivers(case):
