@@ -67,6 +67,7 @@ OP_SAME_FATE = 0x46
 OP_ALIGN = 0x47
 OP_CHECK_COUNTED = 0x48
 OP_POP_FIGURES = 0x49
+OP_CHECK_RESETS = 0x4A
 OP_NOTE = 0x50
 OP_WATCHDOG = 0xFE
 
@@ -156,17 +157,36 @@ BACKLOG_BITS = (cm.DESCRIPTORS * 2047).bit_length()
 # frames held before the core reset that cuts a fill short, more than the base revision can hold
 CUT_FILL_FRAMES = BASE_DESCRIPTORS + 476
 
+# Core resets between core_clk edges, in thousandths of a period after the edge. A commit of rule
+# 100 (bank 1, row 33) is raised with the path idle, and a reset follows it after each of these
+# numbers of core cycles, which cover its slot at 8.70 ns and at 7.40 ns. The kept rules share row
+# 33 in the other banks, or lie below it in bank 1, and are read back after the resets.
+RESET_PHASES = (300, 500, 700)
+SLOT_RESET_DELAYS = range(10, 14)
+# watchdog cycles for each of those resets and the traffic behind it, 1.5 times a round at 7.40 ns
+RESET_ROUND_CYCLES = 3600
+CUT_RULE = 100
+KEPT_RULES = (97, 99, 101, 4, 1)
+
 
 # frames that each counter must count, queued and released, so that its bit 7 is set
 COUNTER_FRAMES = 128
 
-# Free cache entries per macro, release FIFO entries, the pops that overfill one cache, and the
-# cycles from the start of those pops by which the first eight are answered. The stalled pops must
-# still be answered within the testbench's pop timeout once the cache spills again.
+# Free cache entries per macro, release FIFO entries, and pops of one macro while a frame waits
+# behind a full release FIFO: more than its cache holds, one every other cycle, and the cycles from
+# their start by which all of them are answered.
 FREE_CACHE = 8
 RELEASE_FIFO = 4
 FREE_CACHE_POPS = 12
-FREE_CACHE_WAIT = 24
+FREE_CACHE_WAIT = 2 * FREE_CACHE_POPS + POP_TIMING_CYCLES + 4
+
+# The burst builder's case of a held release channel: frames queued on the popped flow, frames
+# released at a queue limit of zero, the cycles from the last of them to the first pop, and the
+# cycles of pops every other cycle.
+HELD_QUEUED_FRAMES = 200
+HELD_RELEASED_FRAMES = 6
+HELD_POP_DELAY = 600
+HELD_POP_CYCLES = 300
 
 # Release receivers: the testbench's release modes that stand for a burst builder whose ready is
 # always high, registered from the valid it saw, and random. Flow 9 is policed with an empty
@@ -247,7 +267,13 @@ class Case:
         self.queues_known = True
         self.unknown = set()
         self.step = 0
+        self.watchdog = watchdog
         self.op(OP_WATCHDOG, 0, watchdog)
+
+    def more_watchdog(self, cycles):
+        """Cycles for a part of the run that its first watchdog does not count."""
+        self.watchdog += cycles
+        self.op(OP_WATCHDOG, 0, self.watchdog)
 
     def op(self, code, p1=0, p2=0, p3=0):
         assert 0 <= p1 < (1 << 24) and 0 <= p2 <= MASK32 and 0 <= p3 <= MASK32, (code, p1, p2, p3)
@@ -420,8 +446,8 @@ class Case:
 
     # resets
 
-    def core_reset(self, hold_cycles=6, header_edges=0, pop_edges=0):
-        self.op(OP_CORE_RESET)
+    def core_reset(self, hold_cycles=6, header_edges=0, pop_edges=0, phase=0):
+        self.op(OP_CORE_RESET, 0, phase)
         self.op(OP_WAIT, 0, hold_cycles)
         self.op(OP_CORE_RELEASE, 0, header_edges, pop_edges)
         self.model.core_reset()
@@ -1735,7 +1761,7 @@ def fill_and_reuse(case):
 
 def run_release(folder):
     """The release channel held off: order, no loss, back-pressure, and pops that go on."""
-    case = Case("release", 707, 30000)
+    case = Case("release", 707, 37000)
     rng = case.rng
     install_flow_rules(case, range(12))
     case.write(cm.REG_POLICE_EN, 1 << 9)
@@ -1771,9 +1797,58 @@ def run_release(folder):
         case.drain()
     release_receivers(case)
     case.read_counters()
+    case.note()
+    pops_while_channel_held(case)
+    case.read_counters()
     case.end()
     case.save(folder)
     return case
+
+
+def pops_while_channel_held(case):
+    """The burst builder pops one flow every other cycle while the release channel is held.
+
+    From a core reset, rules 0 to 15 send frames tagged with VID 100 + f to flow f. Flow 14 holds
+    200 frames of 64 to 2,047 bytes, flow 9 has a queue limit of zero, and pop_rel_ready stays low.
+    Of six frames of flow 9, four fill the release FIFO and the fifth waits for its decision. 600
+    cycles later flow 14 is requested every other cycle for 300 cycles, each request held until it
+    is taken. All 150 must be taken at once and answered 4 cycles after acceptance. Then the four
+    waiting releases are taken one a cycle from the edge at which ready rises, and the other two
+    follow, all in order with cause 2.
+    """
+    rng = case.rng
+    case.core_reset()
+    for flow in range(cm.FLOWS):
+        case.install(flow, Rule(vlan_mode=cm.VLAN_VID, vid=100 + flow, rule_priority=100, flow=flow))
+
+    def tagged(flow, length):
+        data = ip_frame(ip_address(192, 168, 2, flow), flow_address(flow), vlan=(0, 100 + flow))
+        return case.frame(received(data, 64, rng), length=length)
+
+    for length in rng.sample(range(64, 2048), HELD_QUEUED_FRAMES):
+        tagged(14, length)
+    case.send()
+    case.settle()
+    case.write(cm.REG_QLIMIT + 9, 0)
+    case.op(OP_REL_READY, 0, 0)
+    for _ in range(HELD_RELEASED_FRAMES):
+        assert tagged(9, 64).causes == (cm.CAUSE_QUEUE_LIMIT,)
+    case.send()
+    case.settle(HELD_POP_DELAY)
+
+    pops = HELD_POP_CYCLES // 2
+    case.pop_schedule([(14, 1, POP_READY | POP_TIMING_FLAGS | POP_COUNT, POP_TIMING_CYCLES)] * pops)
+    case.op(OP_WAIT, 0, HELD_POP_CYCLES + POP_TIMING_CYCLES + 4)
+    case.op(OP_CHECK_COUNTED, 0, pops)
+    case.op(OP_POP_RATE, 0, 500, 500)
+    case.op(OP_REL_BURST, 0, RELEASE_FIFO)
+    case.op(OP_WAIT_POPS)
+    case.settle()
+    case.queues_known = True
+    for _ in range(pops):
+        case.model.pop(14)
+    case.read_counters([9, 14])
+    case.drain()
 
 
 def release_receivers(case):
@@ -1904,13 +1979,13 @@ def run_ctl_reset(folder):
     return case
 
 
-def core_reset_round(case, delay, index, old_word, new_word):
+def core_reset_round(case, delay, index, old_word, new_word, phase=0):
     """A core reset some cycles after a commit was raised: the commit is done once, before or after it."""
     case.install(index, old_word)
     case.stage(new_word)
     case.op(OP_REQ_START, cm.REG_RULE_CMD | (1 << 12), (cm.OP_COMMIT << 8) | index)
     case.op(OP_WAIT, 0, delay)
-    case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES)
+    case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES, phase=phase)
     case.op(OP_REQ_FINISH, 0, 0, MASK32)
     failed = (1 << 16) | (cm.OP_COMMIT << 8) | index
     case.op(OP_READ_CHOOSE, cm.REG_RULE_CMD, 0, failed)
@@ -2000,6 +2075,10 @@ def run_core_reset(folder):
     # a core reset at every point of a commit's round trip through the crossing
     for delay in range(2, 26):
         core_reset_round(case, delay, 130 + delay % 3, old_word, new_word)
+    case.op(OP_CHECK_RESETS, 0, 1, 0)
+    case.note()
+
+    resets_between_edges(case)
     case.note()
 
     # a core reset while idle, then a register access and a pop at once
@@ -2038,6 +2117,63 @@ def run_core_reset(folder):
     case.end()
     case.save(folder)
     return case
+
+
+def unused_rule_word(rng):
+    """A random rule word that matches no frame (EtherType mode 3), so that traffic never meets it."""
+    return rng.getrandbits(256) | (cm.ETYPE_NONE << 188)
+
+
+def traffic_after_reset(case, primary):
+    """A new primary flow, and frames queued on it and popped: the core works after a reset."""
+    case.write(cm.REG_CONFIG, primary)
+    for _ in range(4):
+        traffic_frame(case, range(10))
+    case.send()
+    case.settle(200)
+    case.drain()
+    case.read_counters([primary])
+
+
+def resets_between_edges(case):
+    """Core resets between core_clk edges, in commit slots and in passes.
+
+    A commit slot writes macros 0 to 3 of its row one per cycle, and every macro reads in every
+    cycle of a pass. The resets come at several points of the period, and those that meet a slot
+    may leave the cut rule with any mix of its old and new words. The rules that no command
+    touched must read back intact, and after each reset the core takes a new configuration and
+    traffic. The bench must have seen resets while a rule macro was set to write and while the
+    macros read.
+    """
+    rng = case.rng
+    case.more_watchdog(len(RESET_PHASES) * (len(SLOT_RESET_DELAYS) + 1) * RESET_ROUND_CYCLES)
+    for index in KEPT_RULES:
+        case.install(index, unused_rule_word(rng))
+    old_word, new_word = unused_rule_word(rng), unused_rule_word(rng)
+
+    # a commit of rule 100 cut in its slot
+    for phase in RESET_PHASES:
+        for delay in SLOT_RESET_DELAYS:
+            core_reset_round(case, delay, CUT_RULE, old_word, new_word, phase)
+            case.read_rule(KEPT_RULES[delay % len(KEPT_RULES)])
+            traffic_after_reset(case, delay % cm.FLOWS)
+        for index in KEPT_RULES:
+            case.read_rule(index)
+
+    # passes cut by a reset, with a header part way through
+    for phase in RESET_PHASES:
+        for _ in range(20):
+            traffic_frame(case, range(10))
+        cut = len(case.frames)
+        case.frame(received(ip_frame(1, flow_address(2), 17, 1, 2), 64, rng), dropped=True)
+        case.op(OP_SEND, 0, cut + 1)
+        case.op(OP_WAIT_BEAT, 0, cut, 3)
+        case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES, phase=phase)
+        for index in KEPT_RULES:
+            case.read_rule(index)
+        install_flow_rules(case, range(4), first_index=20)
+        traffic_after_reset(case, 9)
+    case.op(OP_CHECK_RESETS, 0, 2 * len(RESET_PHASES), len(RESET_PHASES))
 
 
 def cut_fill(case):
@@ -2213,18 +2349,18 @@ def queue_every_descriptor(case, rng, past_limit=False):
     case.drain()
 
 
-def fill_free_cache(case, macro, pair, spare, filler, blocked):
-    """Pops of two flows whose descriptors are all in macro fill its free cache, which must then stall them.
+def pops_behind_full_release(case, macro, pair, spare, filler, blocked):
+    """Pops of two flows whose descriptors are all in macro, while a frame waits behind a full release FIFO.
 
-    A freed descriptor goes to the cache of its macro, and the cache spills onto the free list only
-    while no frame waits for a decision. With the release channel held off, frames of the blocked
-    flow fill the release FIFO and the next one waits, so nothing spills. The cache is empty after a
-    core reset as long as no descriptor of the macro was popped, and a pop is decoded only while the
-    cache has room for it and for every pop before it. Of twelve pops of the pair in turn, exactly
-    eight must be answered. Once the release channel moves again the cache spills and the other four
-    follow. A spare frame first moves the pair's descriptors off the macro's first index, so that no
-    cache entry holds an index equal to its own position.
+    With the release channel held off, frames of the blocked flow fill the release FIFO and the
+    next one waits for its decision. Pops go on all the same. Twelve pops of the pair in turn, one
+    every other cycle, must each be taken at once and answered 4 cycles after acceptance. Their
+    descriptors return to the macro's free cache, empty since the core reset, which holds eight, so
+    it must spill onto the free list while the frame waits. Once the channel moves, the waiting
+    frame is released too. A spare frame first moves the pair's descriptors off the macro's first index, so
+    that no cache entry holds an index equal to its own position.
     """
+    assert FREE_CACHE_POPS > FREE_CACHE
     frame_in_macro(case, spare, macro, filler)
     for _ in range(FREE_CACHE_POPS // 2):
         frame_in_macro(case, pair[0], macro, filler)
@@ -2236,12 +2372,13 @@ def fill_free_cache(case, macro, pair, spare, filler, blocked):
         flow_frame(case, blocked)
     case.send()
     case.settle(300)
-    case.pop_schedule([(pair[0], 0, POP_COUNT, 0), (pair[1], 0, POP_COUNT, 0)] * (FREE_CACHE_POPS // 2))
+    flags = POP_READY | POP_TIMING_FLAGS | POP_COUNT
+    pops = [(flow, 1, flags, POP_TIMING_CYCLES) for flow in pair]
+    case.pop_schedule(pops * (FREE_CACHE_POPS // 2))
     case.op(OP_WAIT, 0, FREE_CACHE_WAIT)
-    case.op(OP_CHECK_COUNTED, 0, FREE_CACHE)
+    case.op(OP_CHECK_COUNTED, 0, FREE_CACHE_POPS)
     case.op(OP_REL_READY, 0, 1)
     case.op(OP_WAIT_POPS)
-    case.op(OP_CHECK_COUNTED, 0, FREE_CACHE_POPS - FREE_CACHE)
     case.settle()
     case.queues_known = True
     for _ in range(FREE_CACHE_POPS // 2):
@@ -2423,15 +2560,15 @@ def run_queues(folder):
         case.note()
     case.read_counters()
 
-    # Free caches filled to their 8 entries, one macro at a time, from a core reset on. Then every
-    # descriptor is queued at once, so that each index that the caches and free lists hold must be
-    # there exactly once.
+    # Pops of each macro in turn while a frame waits behind a full release FIFO, from a core reset
+    # on. Then every descriptor is queued at once, so that each index that the caches and free lists
+    # hold must be there exactly once.
     case.core_reset()
     first_pair, second_pair, spare, filler, blocked = (12, 13), (10, 11), 7, 8, 9
     install_flow_rules(case, first_pair + second_pair + (spare, filler, blocked))
     case.write(cm.REG_POLICE_EN, 1 << blocked)
-    fill_free_cache(case, 1, first_pair, spare, filler, blocked)
-    fill_free_cache(case, 0, second_pair, spare, filler, blocked)
+    pops_behind_full_release(case, 1, first_pair, spare, filler, blocked)
+    pops_behind_full_release(case, 0, second_pair, spare, filler, blocked)
     case.drain()
     queue_every_descriptor(case, rng, past_limit=DEEPER)
     case.read_counters()
