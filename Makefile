@@ -125,11 +125,13 @@ ci:
 # each, and the project's own checks. The five layouts are built side by
 # side. The sign-off runs go two at a time, seven threads each: two took
 # 36.7 GB together at their peak in run 11, and one alone 19.5 GB.
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run. A failing step does not stop the others, and
+# The DEF checksums of the five release-1.4 layouts are checked after all
+# layouts are built. SIGNOFF_OPTIONS=--record renews runs/signoff.csv from
+# the run. A failing step does not stop the others, and
 # the last line names those that failed.
-OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck \
+OWN_CHECKS := check-floorplan check-lef clock-report scan-sim xcheck check-frozen \
               peak-check-floorplan peak-check-lef peak-clock-report peak-scan-sim peak-xcheck \
-              compare-revisions \
+              compare-revisions peak-check-frozen g135-check-frozen lp-check-frozen 2k-check-frozen \
               g135-bench g135-check-stages g135-check-lef g135-clock-report g135-scan-sim g135-xcheck g135-compare \
               lp-lint lp-cases lp-read-rates lp-check-stages lp-check-lef lp-clock-report lp-scan-sim lp-xcheck \
               lp-compare-revisions lp-compare lp-compare-fault \

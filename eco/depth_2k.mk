@@ -83,8 +83,8 @@ $(D2K_DIR)/flow/global_route.def: $(D2K_RESULTS)/5_1_grt.odb
 	  echo "== $$stage"; AFTER_TREE=1 $(D2K_MAKE) check-floorplan CHECK_DEF=../flow/$$stage.def || exit 1; \
 	done
 
-# The layout of release 1.4 is handed off: a rebuild must give the same DEF,
-# whose checksum eco/depth_2k_1_4.sha256 holds (run 12, commit d75a5b6).
+# A rebuild of the release-1.4 layout must give the same DEF, whose checksum
+# (sha256sum of the DEF built at commit d551fb1) eco/depth_2k_1_4.sha256 holds.
 .PHONY: 2k-check-frozen
 
 2k-check-frozen:

@@ -1,1 +1,1 @@
-1d1768f8aa9eac4e726f3bb8cfa5b8c724562f33b0111f03f6c153b59b8ee12a  final.def
+2e1604f420da5264fa58b30eb1cdb405ac1950865ac5e52a685b6b88661c4e9e  final.def

@@ -116,9 +116,9 @@ lp-check-stages: lp-src $(LP_STAGE_DEFS)
 
 include eco/lp_compare.mk
 
-# The layout of release 1.3 was handed off: a rebuild must give the same DEF,
-# whose checksum eco/low_power_1_3.sha256 holds (run 10).
+# A rebuild of the release-1.4 layout must give the same DEF, whose checksum
+# (sha256sum of the DEF built at commit d551fb1) eco/low_power_1_4.sha256 holds.
 .PHONY: lp-check-frozen
 
 lp-check-frozen:
-	cd $(LP_DIR)/flow && sha256sum -c $(ROOT)/eco/low_power_1_3.sha256
+	cd $(LP_DIR)/flow && sha256sum -c $(ROOT)/eco/low_power_1_4.sha256

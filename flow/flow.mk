@@ -89,6 +89,14 @@ $(FLOW_DIR)/trial_route.txt: $(FLOW_DIR)/placed.def flow/trial_route.tcl
 	ODB=$(RESULTS)/3_place.odb REPORT=$@ $(LAYOUT) -threads $(FLOW_THREADS) flow/trial_route.tcl > $(FLOW_DIR)/trial_route.log 2>&1
 	cat $@
 
+# A rebuild of the base revision's release-1.4 layout must give the same DEF,
+# whose checksum (sha256sum of the DEF built at commit d551fb1)
+# flow/final_1_4.sha256 holds.
+.PHONY: check-frozen
+
+check-frozen:
+	cd $(FLOW_DIR) && sha256sum -c $(ROOT)/flow/final_1_4.sha256
+
 # the floorplan and scan targets on a placed DEF (default: the last one)
 CHECK_DEF ?= $(FLOW_DIR)/placed.def
 CHECK_NETLIST ?= $(SYNTH_DIR)/cqm.v
