@@ -301,7 +301,7 @@ Rows 38 to 40 are defects of the design and its build that the reviews above did
      - ``core_rst_n`` falls a few tenths of a nanosecond before the ``core_clk`` edge at which a commit of rule 100 writes macro 2 of bank 1 at row 33. The reset clears ``bank_row``, ``bank_wr_en`` and the staging words at once, and they reach ``A_ADDR``, ``A_WEN`` and ``A_DIN`` with no flop between, inside the macro's setup and hold window. The macro can write row 32, 1 or 0, or a macro that was not being written, with data partly zero. A reset during a pass meets the macros in the same way.
      - minor
      - A second core reset of ``cqm_reset_sync``, whose assertion is also synchronized to ``core_clk``, clears the slot step counter, ``bank_rd_en``, ``bank_row`` and ``bank_wr_en`` in ``cqm_pass_ctrl`` (at ``cqm_lp`` also step B's flops and the match array's step-B read requests) and the staging words in ``cqm_regs``. A reset changes no row but the one that a cut commit was writing.
-     - ``core_reset`` run: reset asserted between ``core_clk`` edges during a commit slot and during a pass, with the testbench check that the rule macros' inputs change only at a rising ``core_clk`` edge.
+     - ``core_reset`` run: reset asserted between ``core_clk`` edges during a commit slot and during a pass, with the testbench check that the rule macros' inputs change only at a rising ``core_clk`` edge (``tb/cqm_tb_pins.sv``, in the benches that make builds at every level; the sign-off command's bench takes no check inside the design).
    * - 40
      - ``make peak-src`` applies ``eco/peak_rate.patch`` with no fuzz. Two of its fourteen hunks, both in ``model/gen_cases.py``, fail once the case generator has the depth cases of release 1.4, so the peak-rate layout, ``make signoff`` and ``make release`` stop. CI builds no peak-rate copy and passes.
      - serious
