@@ -472,11 +472,12 @@ requires an error trace.
        decode; the pop's head write winning over the enqueue's; head
        written after a chained read
 
-The pipeline model has 638,577 states and takes 107 s on 4 threads, and
+The pipeline model has 644,373 states and takes 106 s on 4 threads, and
 every one of its seeded faults gives an error trace.
 
 The models leave out the policer, queue limits (the pipeline model never
-reaches one), the backlog arithmetic and its saturation, the register bus,
+reaches one), the release FIFO (so no frame waits at the head for it), the
+backlog arithmetic and its saturation, the register bus,
 the reset in mid-traffic, and the request queue in the pipeline model, where
 one candidate register holds the oldest request. That register allows every
 decode timing that the queue does. Liveness is checked as draining within a
