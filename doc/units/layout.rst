@@ -41,7 +41,7 @@ Each rule bank stacks two face-to-face pairs of macros around a 70 um channel. A
 
 The floorplan check holds every site to 65 % density on the scan netlist, so that the clock tree and the repairs still fit. In the first outline, sized from the interim netlist, the full RTL filled its sites to 70.6 to 78.1 % (layout 9), and that is why the outline grew to its present size.
 
-The peak-rate netlist of release 1.0 was 68,000 um2 larger, and in this outline it first filled the match site to 66.8 % and the bridge band to 68.1 %, while the east end of the queue site under the notch stayed half empty. The placer will not spread cells thinner than 0.68 here, and the crowded sites take up their share at that density. So during placement narrow soft blockages (screens), 4.8 um wide, cross the match site and the bridge band every 50 um and the parser band every 100 um. They keep 9.6 % and 4.8 % of those rows free of the netlist's cells, and the excess moves towards the queue site. The clock-tree hook takes the screens away, and the tree, the repairs, the spare cells and the decap cells then use those rows. ``runs/04_closure.rst`` records the three attempts that led to this. The base revision keeps these screens, since its layout is that of release 1.0. The peak-rate netlist of release 1.1 placed the match site at 65.6 % behind them, so the peak-rate revision of release 1.1 screens its match site every 40 um (``PEAK_SCREEN_PITCH`` in ``eco/peak.mk``), which keeps 12 % of those rows free.
+The peak-rate netlist of release 1.0 was 68,000 um2 larger, and in this outline it first filled the match site to 66.8 % and the bridge band to 68.1 %, while the east end of the queue site under the notch stayed half empty. The placer will not spread cells thinner than 0.68 here, and the crowded sites take up their share at that density. So during placement narrow soft blockages (screens), 4.8 um wide, cross the match site and the bridge band every 50 um and the parser band every 100 um. They keep 9.6 % and 4.8 % of those rows free of the netlist's cells, and the excess moves towards the queue site. The clock-tree hook takes the screens away, and the tree, the repairs, the spare cells and the decap cells then use those rows. ``runs/04_closure.rst`` records the three attempts that led to this. The base revision uses these screens. The peak-rate netlist of release 1.1 placed the match site at 65.6 % behind them, so the peak-rate revision of release 1.1 screens its match site every 40 um (``PEAK_SCREEN_PITCH`` in ``eco/peak.mk``), which keeps 12 % of those rows free.
 
 .. list-table:: Site density on the scan netlist (%), with screens, in run 13 (``make signoff`` from a clean clone of commit 2355bc8)
    :header-rows: 1
