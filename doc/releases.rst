@@ -1,16 +1,76 @@
 CQM release notes
 =================
 
-Release 1.4, in preparation
----------------------------
+Release 1.4
+-----------
 
-Release 1.4 adds the level ``cqm_2k``, the base revision of release 1.1 with 2,048 descriptors in two 1024x64 queue macros, for the chip variant that keeps about twice as many frames in flight. It is laid out flat at 115 MHz in an L of its own, 2,441.28 x 1,625.40 um, fixed at 51.0% of its measured scan netlist. The four released levels keep their sources, layouts and checksums.
+Release 1.4 adds the level ``cqm_2k``, the base revision with 2,048 descriptors in two 1024x64 queue macros, for the chip variant that keeps about twice as many frames in flight. It is laid out flat at 115 MHz in an L of its own, 2,441.28 x 1,625.40 um, fixed at 51.0% of its measured scan netlist. Release 1.4 also mends two faults of the RTL that every level carries and a fault of the build, so all five levels are laid out again in full from their RTL, the base revision included. Outlines, pins, pin order, macro placement and supply grids do not change, nor does ``REG_ID``.
 
-The derivative is a patch of release 1.1 (``eco/depth_2k.patch``) in which every index, pointer and count width follows from the depth. ``REG_FREE_COUNT`` and ``REG_QLIMIT`` reset to 2,048, the frame counts to 0, ``REG_BACKLOG`` reads 22 bits while ``bklg_bytes`` saturates at 2^20 - 1, and ``REG_ID`` reads 0x43514D13. Every port is cycle for cycle that of release 1.1 until one bank of release 1.1 has given out its 512 never-used indices after a reset, and after that each flow's handles, lengths, order and release causes are the same while at most 1,024 descriptors are in use (interface specification, the 2,048-descriptor derivative). The bench takes the depth from the level's design file and gains cases at 2,048 descriptors, with 34 broken copies each one bit narrower that fail it. ``make 2k-compare`` runs the derivative beside release 1.1.
+Mends:
 
-The floorplan keeps the base's macro stacks, closes the band over queue macro 1 to cells, and moves the backlog pins west of that macro. The queue macros hang on an early clock branch, 0.33 ns ahead of their capture flops at the slow corner.
+- Pops go on while the release channel is held off. A free cache used to spill onto its free list only while no frame waited for a decision, so a frame held at the head by a full release FIFO stopped every spill, the caches filled with the descriptors that pops freed, and ``pop_req_ready`` stayed low until ``pop_rel_ready`` rose. A cache now spills unless an enqueue of the same cycle uses its macro (queue manager section of the plan). Every accepted pop is answered 4 cycles after acceptance while the channel is held, as the interface specification requires.
+- A core reset no longer moves the rule macros' inputs between clock edges. The flops that drive their enables, address and write data take the core reset through a copy whose assertion waits for a ``core_clk`` edge, so a reset changes no row other than the one that a commit cut by it was writing (plan, Clocks and resets).
+- ``make peak-src`` applies the peak-rate patch again, and CI builds the peak-rate copy beside the other levels' copies, so a patch that no longer applies fails CI.
 
-Run 12 (``runs/13_release_1_4.rst``) laid out ``cqm_2k`` at commit ``d75a5b6`` and signed off that level alone: setup +0.615 ns, hold +0.088 ns, 95.9 mW on the workload, 0.11% of drop, 1.707 ns of insertion delay, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20, every own check passing, and a rebuild of the layout in a clean clone gave the same DEF. The release bars pass at ``cqm_2k`` too, with the record 23 of 23. Not yet done: ``make signoff`` of all five levels in one piece from a clean clone and ``make release`` over the five levels on its layouts, which release 1.4 needs.
+The bench demands both: the ``queues`` and ``release`` runs pop every other cycle behind a full release FIFO and require every pop to be taken at once and answered after 4 cycles, and the ``core_reset`` run asserts the core reset between clock edges during a commit slot and during a pass, while a check in the benches that make builds allows the rule macros' pins to change only at a rising ``core_clk`` edge. Both fail on the RTL of release 1.3.1. The specification documents gain ten clarifications (pop latency when requests wait, lone-frame edges, full release FIFO, a commit cut by a core reset, and others).
+
+The derivative is a patch of the base revision (``eco/depth_2k.patch``) in which every index, pointer and count width follows from the depth. ``REG_FREE_COUNT`` and ``REG_QLIMIT`` reset to 2,048, the frame counts to 0, ``REG_BACKLOG`` reads 22 bits while ``bklg_bytes`` saturates at 2^20 - 1, and ``REG_ID`` reads 0x43514D13. Every port is cycle for cycle that of the base revision until one bank of the base has given out its 512 never-used indices after a reset, and after that each flow's handles, lengths, order and release causes are the same while at most 1,024 descriptors are in use (interface specification, the 2,048-descriptor derivative). The floorplan keeps the base's macro stacks, closes the band over queue macro 1 to cells, and moves the backlog pins west of that macro. The queue macros hang on an early clock branch.
+
+The figures below are from run 13 of ``runs/14_release_1_4.rst``: ``make signoff`` in one piece from a clean clone of commit ``2355bc8`` on an empty build folder, followed by ``make release`` over the five levels on its layouts. The five levels give **SIGNOFF PASS**, every own check passes, and the five DEFs equal those of a first build at commit ``d551fb1``, whose checksums ``make signoff`` holds. ``make release`` passes at all five, the record 23 of 23 at each. Release 1.4 is the commit that records both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core clock
+     - Setup
+     - Hold
+     - Power
+     - Drop
+     - ``REG_ID``
+   * - ``cqm``
+     - 8.70 ns
+     - +1.151 ns
+     - +0.070 ns
+     - 95.0 mW
+     - 0.10%
+     - 0x43514D11
+   * - ``cqm_peak``
+     - 8.70 ns
+     - +0.894 ns
+     - +0.083 ns
+     - 96.3 mW
+     - 0.15%
+     - 0x43514D12
+   * - ``cqm_135``
+     - 7.40 ns
+     - +0.310 ns
+     - +0.074 ns
+     - 112.9 mW
+     - 0.19%
+     - 0x43514D11
+   * - ``cqm_lp``
+     - 8.70 ns
+     - +0.766 ns
+     - +0.078 ns
+     - 78.7 mW
+     - 0.15%
+     - 0x43514D11
+   * - ``cqm_2k``
+     - 8.70 ns
+     - +0.710 ns
+     - +0.070 ns
+     - 96.7 mW
+     - 0.15%
+     - 0x43514D13
+
+Every level has coverage of 100% of lines and branches and catches 30 of 30 mutants and 20 of 20 in control logic. The lone frame is queued 77 cycles after its last beat, 80 at ``cqm_lp``.
+
+Open items of the release:
+
+- The open-table power of ``cqm_lp`` (97.6 mW) and the seed-5 mutant draws are from earlier runs, on the layout and RTL before the mends, and were not repeated.
+- The rule macros' pin check runs in the benches that make builds, not in sign-off's bench, and a simulation without delays cannot show a row that a reset corrupts.
+- Carried over: the cell counts over the estimates, the peak-rate setup margin (0.894 ns against 1.189 ns in release 1.0), and the assumed feed points and black-box SRAMs.
 
 Release 1.3.1
 -------------
