@@ -1999,10 +1999,20 @@ def core_reset_round(case, delay, index, old_word, new_word, phase=0):
     case.forget_staging()
 
 
+def reset_mid_header(case, frames, **reset):
+    """Traffic frames, then a core reset at the fourth beat of the next header, which is lost."""
+    for _ in range(frames):
+        traffic_frame(case, range(10))
+    cut = len(case.frames)
+    case.frame(received(ip_frame(1, flow_address(2), 17, 1, 2), 64, case.rng), dropped=True)
+    case.op(OP_SEND, 0, cut + 1)
+    case.op(OP_WAIT_BEAT, 0, cut, 3)
+    case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES, **reset)
+
+
 def run_core_reset(folder):
     """Core resets in mid-traffic: during a waiting commit, mid-header and while idle."""
     case = Case("core_reset", 919, 64000 + DEEPER * DEEPER_FRAME_CYCLES * (CUT_FILL_FRAMES + cm.DESCRIPTORS))
-    rng = case.rng
     install_flow_rules(case, range(15))
     case.write(cm.REG_CONFIG, 15)
     case.write(cm.REG_POLICE_EN, 1 << 5)
@@ -2053,13 +2063,7 @@ def run_core_reset(folder):
     # a core reset part way through a header, with frames in flight
     case.op(OP_REL_READY, 0, 0)
     case.write(cm.REG_POLICE_EN, 1 << 5)
-    for _ in range(24):
-        traffic_frame(case, range(10))
-    cut = len(case.frames)
-    case.frame(received(ip_frame(1, flow_address(2), 17, 1, 2), 64, rng), dropped=True)
-    case.op(OP_SEND, 0, cut + 1)
-    case.op(OP_WAIT_BEAT, 0, cut, 3)
-    case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES)
+    reset_mid_header(case, 24)
     case.read(cm.REG_ID)
     case.op(OP_REL_READY, 0, 1)
     for address in listed_registers():
@@ -2162,13 +2166,7 @@ def resets_between_edges(case):
 
     # passes cut by a reset, with a header part way through
     for phase in RESET_PHASES:
-        for _ in range(20):
-            traffic_frame(case, range(10))
-        cut = len(case.frames)
-        case.frame(received(ip_frame(1, flow_address(2), 17, 1, 2), 64, rng), dropped=True)
-        case.op(OP_SEND, 0, cut + 1)
-        case.op(OP_WAIT_BEAT, 0, cut, 3)
-        case.core_reset(header_edges=RESET_HEADER_EDGES, pop_edges=RESET_POP_EDGES, phase=phase)
+        reset_mid_header(case, 20, phase=phase)
         for index in KEPT_RULES:
             case.read_rule(index)
         install_flow_rules(case, range(4), first_index=20)
