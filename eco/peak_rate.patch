@@ -318,7 +318,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
          if not self.queues[flow]:
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -91,6 +91,9 @@
+@@ -92,6 +92,9 @@
  COMMIT_SLOT_CYCLES = 4
  SHORT_SLOT_CYCLES = 1
  
@@ -328,7 +328,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
  # nonconforming frames sent while the release channel is held off
  RELEASE_HOLD_FRAMES = 64
  
-@@ -1124,8 +1127,8 @@
+@@ -1150,8 +1153,8 @@
  
  
  def run_policer(folder):
@@ -339,7 +339,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      rng = case.rng
      install_flow_rules(case)
      policed = (1 << 1) | (1 << 2) | (1 << 3) | (1 << 5) | (1 << 6) | (1 << 7) | (1 << 8) | (1 << 9)
-@@ -1134,6 +1137,7 @@
+@@ -1160,6 +1163,7 @@
          case.write(cm.REG_BURST + flow, burst)
      for flow in range(cm.FLOWS):
          case.read(cm.REG_TOKENS + flow)
@@ -347,7 +347,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      case.note()
  
      # one stream: frames of a flow in one pass reach the policer in consecutive cycles
-@@ -1148,6 +1152,7 @@
+@@ -1174,6 +1178,7 @@
      case.settle()
      for flow in range(cm.FLOWS):
          case.read(cm.REG_TOKENS + flow)
@@ -355,7 +355,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      case.read_counters()
      case.drain()
      case.note()
-@@ -1242,24 +1247,98 @@
+@@ -1268,24 +1273,98 @@
  
      # Refill under a stream of one flow, with gaps so that passes start at every phase of the refill
      # counter: frames reach the policer in the flow's refill turn, and each refill must still count.
@@ -457,7 +457,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      case.drain()
      case.read_counters()
      case.note()
-@@ -1268,12 +1347,15 @@
+@@ -1294,12 +1373,15 @@
      # of flow 5 to the policer in consecutive cycles, and the next pass, 64 cycles later, three of
      # flow 6 one cycle further on. The third frame of each conforms only if its flow was refilled in
      # the cycle of the second, so either both conform or neither does, and over all 16 phases of the
@@ -474,7 +474,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      either = FATE_QUEUED | (2 << cm.CAUSE_NONCONFORMING)
  
      def three_frames(flow):
-@@ -1286,6 +1368,7 @@
+@@ -1312,6 +1394,7 @@
      for phase in range(16):
          for flow in (probe, next_probe):
              case.model.tokens[flow] = burst << 8
@@ -482,7 +482,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
          flow_frame(case, lead)
          first = three_frames(probe)
          flow_frame(case, spare)
-@@ -1298,9 +1381,12 @@
+@@ -1324,9 +1407,12 @@
      for flow in (probe, next_probe):
          case.write(cm.REG_RATE + flow, 0)
          case.write(cm.REG_BURST + flow, 0)
@@ -495,7 +495,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      case.drain()
      case.read_counters([probe, next_probe])
      case.note()
-@@ -1320,6 +1406,20 @@
+@@ -1346,6 +1432,20 @@
          case.send()
          case.settle()
          case.read(cm.REG_TOKENS + flow)
@@ -516,7 +516,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
          case.write(cm.REG_BURST + flow, 0)
      case.drain()
      case.read_counters()
-@@ -1333,25 +1433,22 @@
+@@ -1359,25 +1459,22 @@
      addresses += [cm.REG_STAGE + w for w in range(8)]
      addresses += [cm.REG_RULE_VALID + w for w in range(6)]
      for base in (cm.REG_ACCEPTED, cm.REG_DISCARDED, cm.REG_RATE, cm.REG_BURST, cm.REG_TOKENS,
@@ -545,7 +545,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      rng = case.rng
      listed = listed_registers()
      for address in listed:
-@@ -1470,7 +1567,7 @@
+@@ -1496,7 +1593,7 @@
      for address in listed + [0x003, 0x007, 0x016, 0x040, 0x0FF, 0x160, 0x1FF, 0x2FF, 0x300, 0x800, 0xFFF]:
          for bit in range(12):
              other = address ^ (1 << bit)
@@ -554,7 +554,7 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
                  unlisted.add(other)
      unlisted = sorted(unlisted)
      rng.shuffle(unlisted)
-@@ -1860,7 +1957,7 @@
+@@ -1935,7 +2032,7 @@
  
  def run_ctl_reset(folder):
      """Control resets in mid-traffic: during a waiting commit, during a read and while idle."""
@@ -563,16 +563,16 @@ Peak-rate revision: a second token bucket per flow in the policer, REG_ID 0x4351
      rng = case.rng
      install_flow_rules(case, range(15))
      case.write(cm.REG_CONFIG, 15)
-@@ -1926,7 +2023,7 @@
+@@ -2012,7 +2109,7 @@
  
  def run_core_reset(folder):
      """Core resets in mid-traffic: during a waiting commit, mid-header and while idle."""
 -    case = Case("core_reset", 919, 64000 + DEEPER * DEEPER_FRAME_CYCLES * (CUT_FILL_FRAMES + cm.DESCRIPTORS))
 +    case = Case("core_reset", 919, 71000 + DEEPER * DEEPER_FRAME_CYCLES * (CUT_FILL_FRAMES + cm.DESCRIPTORS))
-     rng = case.rng
      install_flow_rules(case, range(15))
      case.write(cm.REG_CONFIG, 15)
-@@ -2481,6 +2578,7 @@
+     case.write(cm.REG_POLICE_EN, 1 << 5)
+@@ -2616,6 +2713,7 @@
      case.read_counters()
      for flow in range(cm.FLOWS):
          case.read(cm.REG_TOKENS + flow)
