@@ -113,6 +113,8 @@ Every level keeps coverage of 100% of lines and branches and catches 30 of 30 mu
 
 ``make release`` ran on the same layouts in the same checkout, started at 06:42 beside the last own checks: **RELEASE PASSED** in 53 min (3,168 s), SIGNOFF PASS 32, 31, 32, 33 and 32 at ``cqm``, ``cqm_peak``, ``cqm_135``, ``cqm_lp`` and ``cqm_2k``, the record 23 of 23 at each. One release run took at most 17.0 GB. Its check lines are in ``release_*.txt``.
 
-CI (``.ci/run`` with an empty HOME, in a clean clone of ``495cda6``, before the checksum commit) passed in 7 min 55 s with the peak-rate part.
+CI (``.ci/run`` with an empty HOME, in a clean clone) passed at ``495cda6`` in 7 min 55 s, beside nothing else, and at ``75b03b5``, the last commit before this record's, in 5 min 51 s.
+
+The commits after ``2355bc8`` change no RTL, flow script or generated case. They add documents and this record, write one step of the case generator once (``make cases-check`` and the copies' cases are byte for byte the same) and renew the peak-rate patch's offsets for it.
 
 Not run or not renewed here: the mutant draws with seed 5 (runs 11 and 12, on the RTL before the mends), the open-table power of ``cqm_lp`` (97.6 mW, run 10), and a gate-level simulation with delays, which the defect of the core reset would need to show a corrupted row.

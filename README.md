@@ -10,7 +10,7 @@ The picture is drawn from the final base layout by `make picture`, and `doc/layo
 
 ## Targets and results
 
-All figures are from run 13 (`runs/14_release_1_4.rst`): `make signoff` in one piece from a clean clone of commit `2355bc8` on an empty build folder. Timing is sign-off's worst over both modes and the three corners.
+All figures are from run 13 (`runs/14_release_1_4.rst`): `make signoff` in one piece from a clean clone of commit `2355bc8` on an empty build folder. The commits after it change no RTL, flow script or generated case: documents, run records, the form of the case generator and the peak-rate patch's offsets. Timing is sign-off's worst over both modes and the three corners.
 
 | Target (specification) | `cqm` | `cqm_peak` | `cqm_135` | `cqm_lp` | `cqm_2k` |
 | --- | --- | --- | --- | --- | --- |
@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the generated cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks, builds every level's patched copy, takes every level's layout flow through placement with its floorplan, scan, equivalence and early sign-off checks, runs the bench at each level's clock, classification latency and depth, and runs the short comparisons of `cqm_lp` and `cqm_2k` with the base. In a clean clone of commit `495cda6` with an empty HOME, `.ci/run` passed in 7 minutes 55 seconds on an otherwise idle machine.
+It checks the generated cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks, builds every level's patched copy, takes every level's layout flow through placement with its floorplan, scan, equivalence and early sign-off checks, runs the bench at each level's clock, classification latency and depth, and runs the short comparisons of `cqm_lp` and `cqm_2k` with the base. In a clean clone of commit `75b03b5` with an empty HOME, `.ci/run` passed in 5 minutes 51 seconds on an otherwise idle machine.
 
 `make signoff` builds all five levels from a clean checkout and runs the sign-off command and the project's own checks on each, and `make release` runs the release bars on those layouts. `doc/building.rst` lists the other make targets, the tools that the project needs and how the bench takes each level's clock periods and classification latency.
 
