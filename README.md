@@ -42,7 +42,7 @@ Open, none of them a sign-off item:
 
 - The derivative equals the base cycle for cycle only until one bank of the base has given out its 512 never-used indices after a reset. After that, four outcomes that timing alone decides can differ (interface specification), and `make 2k-compare` lists each such frame with its reason.
 - `cqm_lp` classifies 3 cycles later than the base, 6 cycles later after a stall of 50 cycles or more behind the policer, and a refill of a flow's bucket in those 3 cycles can police a frame differently (interface specification, Classification). `make lp-compare` lists the policer run's two such flows as spans.
-- A table whose every rule survives step A and uses addresses and ports draws 97.6 mW at `cqm_lp`, by our own run on the release-1.3 layout (`make lp-worst-power`, run 10), not by sign-off, and not repeated on the new layout.
+- A table whose every rule survives step A and uses addresses and ports draws 98.2 mW at `cqm_lp`, by our own run on the layout of run 13 (`make lp-worst-power`), not by sign-off.
 - The netlists are 34% (base, peak and grade), 35% (`cqm_2k`) and 39% (`cqm_lp`) over the specification's cell estimates (`runs/01_first_synthesis.rst`).
 - Some mutants of the seeded draws change no output that any test can see (`runs/05_mutant_draws.rst`, `runs/12_release_1_3_1.rst`). The seed-5 draws were run on the RTL before the mends and not repeated.
 - The peak-rate layout meets setup by 0.894 ns, against 1.189 ns in release 1.0.
