@@ -180,6 +180,13 @@ RELEASE_FIFO = 4
 FREE_CACHE_POPS = 12
 FREE_CACHE_WAIT = 2 * FREE_CACHE_POPS + POP_TIMING_CYCLES + 4
 
+# Pops of two flows in one macro, in turn, and the delays from the send of a frame linked in that
+# macro to their start. The delays put its decision around the cycles where the cache fills.
+FULL_CACHE_POPS = 8
+FULL_CACHE_DELAYS = tuple(range(58, 74))
+# watchdog cycles of that step, one and a half times its length with 1,024 descriptors
+FULL_CACHE_CYCLES = 60000
+
 # The burst builder's case of a held release channel: frames queued on the popped flow, frames
 # released at a queue limit of zero, the cycles from the last of them to the first pop, and the
 # cycles of pops every other cycle.
@@ -2384,6 +2391,43 @@ def pops_behind_full_release(case, macro, pair, spare, filler, blocked):
         case.model.pop(pair[1])
 
 
+def fill_free_cache(case, delays, macro, pair, linked, filler):
+    """Pops fill the free cache of macro to its 8 entries, and then every descriptor is queued once.
+
+    The pair's frames are all in macro and are popped in turn, so that every cycle reads the macro
+    and its write buffer never drains. Spills stop once that buffer holds 2 entries, and every freed
+    descriptor then stays in the cache until the cache stall holds the pops. The stall gives the
+    macro its first free cycle, and one buffered write then lets the next spill go out before the
+    last pop returns. A frame of the linked flow, whose tail is in macro and whose own descriptor is
+    in the other one, adds a link write around that cycle, so that the cache holds 8 for a cycle
+    without a push. The delays move that decision across the stall.
+    """
+    for delay in delays:
+        for _ in range(FULL_CACHE_POPS - len(case.model.queues[pair[0]])):
+            frame_in_macro(case, pair[0], macro, filler)
+            frame_in_macro(case, pair[1], macro, filler)
+        frame_in_macro(case, linked, macro, filler)
+        if commit_parity(case) == macro:
+            flow_frame(case, filler)
+        case.send()
+        case.settle(WRITE_BUFFER_SETTLE)
+
+        flow_frame(case, linked)
+        case.send()
+        case.op(OP_WAIT, CLASSIFY_CYCLES << 16, delay)
+        case.pop_schedule([(pair[0], 0, 0, 0), (pair[1], 0, 0, 0)] * FULL_CACHE_POPS)
+        case.op(OP_WAIT_POPS)
+        case.settle(WRITE_BUFFER_SETTLE)
+        case.queues_known = True
+        for _ in range(FULL_CACHE_POPS):
+            case.model.pop(pair[0])
+            case.model.pop(pair[1])
+        case.pop(linked)
+        case.pop(linked)
+    case.drain()
+    queue_every_descriptor(case, case.rng)
+
+
 def run_queues(folder):
     """Pop timing and rates, and the queue manager's collisions between pops, enqueues and writes."""
     case = Case("queues", 1010, 250000 + DEEPER_FRAME_CYCLES * 2 * (cm.DESCRIPTORS - BASE_DESCRIPTORS))
@@ -2569,6 +2613,15 @@ def run_queues(folder):
     pops_behind_full_release(case, 0, second_pair, spare, filler, blocked)
     case.drain()
     queue_every_descriptor(case, rng, past_limit=DEEPER)
+    case.read_counters()
+    case.note()
+
+    # A free cache filled to 8 from a core reset on, then every descriptor queued at once. An index
+    # that the full cache held twice, or lost, shows up as a frame returned twice or not at all.
+    case.more_watchdog(FULL_CACHE_CYCLES + DEEPER_FRAME_CYCLES * (cm.DESCRIPTORS - BASE_DESCRIPTORS))
+    case.core_reset()
+    install_flow_rules(case, (12, 13, 7, 8))
+    fill_free_cache(case, FULL_CACHE_DELAYS, 0, (12, 13), 7, 8)
     case.read_counters()
     case.note()
 
