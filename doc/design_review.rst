@@ -296,7 +296,7 @@ Rows 38 to 40 are defects of the design and its build that the reviews above did
      - ``REG_QLIMIT`` 9 is 0 and ``pop_rel_ready`` is held low. Four releases of flow 9 fill the release FIFO, and a fifth frame of flow 9 waits at the head of the frame FIFO. A spill needs no frame waiting, so the descriptors freed by pops of flow 14 fill both free caches to 8, the cache stall holds every pop at decode and ``pop_req_ready`` stays low. The last two accepted pops get no response until ``pop_rel_ready`` rises.
      - serious
      - A cache spills when it holds 4 or more indices, its macro has no refill in progress, its write buffer holds fewer than 2 entries and no enqueue of that cycle uses the macro. A waiting frame does not hold the spills back.
-     - ``queues`` run: pops continue with the release channel held (``fill_free_cache`` rewritten), and the ``release`` run's held-channel case.
+     - ``queues`` run: pops continue with the release channel held (``pops_behind_full_release``), and the ``release`` run's held-channel case. The cache stall keeps a cover of its own: the ``queues`` run fills a free cache to 8 while a link write holds its spill back (``fill_free_cache``).
    * - 39
      - ``core_rst_n`` falls a few tenths of a nanosecond before the ``core_clk`` edge at which a commit of rule 100 writes macro 2 of bank 1 at row 33. The reset clears ``bank_row``, ``bank_wr_en`` and the staging words at once, and they reach ``A_ADDR``, ``A_WEN`` and ``A_DIN`` with no flop between, inside the macro's setup and hold window. The macro can write row 32, 1 or 0, or a macro that was not being written, with data partly zero. A reset during a pass meets the macros in the same way.
      - minor

@@ -68,7 +68,8 @@ Every level has coverage of 100% of lines and branches and catches 30 of 30 muta
 
 Open items of the release:
 
-- The open-table power of ``cqm_lp`` (97.6 mW) and the seed-5 mutant draws are from earlier runs, on the layout and RTL before the mends, and were not repeated.
+- A table whose every rule survives step A draws 98.2 mW at ``cqm_lp`` by our own run on run 13's layout, not by sign-off.
+- At seed 5 the survivors are the mutants of release 1.1 that change no output. The mended spill had left control mutant 94 alive, which writes a free cache's entry without a push, until a step of the ``queues`` run filled a cache to 8 again. Run 14 ran every check that reads the cases again on run 13's layouts.
 - The rule macros' pin check runs in the benches that make builds, not in sign-off's bench, and a simulation without delays cannot show a row that a reset corrupts.
 - Carried over: the cell counts over the estimates, the peak-rate setup margin (0.894 ns against 1.189 ns in release 1.0), and the assumed feed points and black-box SRAMs.
 

@@ -115,6 +115,33 @@ Every level keeps coverage of 100% of lines and branches and catches 30 of 30 mu
 
 CI (``.ci/run`` with an empty HOME, in a clean clone) passed at ``495cda6`` in 7 min 55 s, beside nothing else, and at ``75b03b5``, the last commit before this record's, in 5 min 51 s.
 
-The commits after ``2355bc8`` change no RTL, flow script or generated case. They add documents and this record, write one step of the case generator once (``make cases-check`` and the copies' cases are byte for byte the same) and renew the peak-rate patch's offsets for it.
+The commits after ``2355bc8`` change no RTL and no flow script. They add documents and this record, write one step of the case generator once (``make cases-check`` and the copies' cases are byte for byte the same), renew the peak-rate patch's offsets for it, and add the free-cache step of the next section to the ``queues`` run.
 
-Not run or not renewed here: the mutant draws with seed 5 (runs 11 and 12, on the RTL before the mends), the open-table power of ``cqm_lp`` (97.6 mW, run 10), and a gate-level simulation with delays, which the defect of the core reset would need to show a corrupted row.
+Probes after run 13
+-------------------
+
+Our own seed-5 mutant draws (``signoff run CONFIG --only design,bench,mutants --seed 5 -j 4``) on the mended RTL with run 13's cases found one survivor more than before the mends, control mutant 94 (95 at ``cqm_2k``)::
+
+   survivor 94 (control): rtl/cqm_queue_cache.sv:39: u_queue.g_macro[0].u_cache.push stuck at 1 as the condition of 'entry[next_free] <= push_index;'
+
+It writes the entry above the top in every cycle. That is harmless until the cache holds all 8 indices, when the write wraps onto the bottom entry. The old ``fill_free_cache`` step filled a cache to 8 behind the full release FIFO, the fault that release 1.4 mends, and no run filled one afterwards. A pop waits at decode while its cache and the pops in flight would pass 8, and the macro's write buffer then drains and lets the cache spill in the cycle of the last return, so two flows popped in turn from one macro peak at 7. The new step of the ``queues`` run adds an enqueue whose link write goes to that macro in those cycles, swept over 16 delays, so that the spill is held back while the cache holds 8. A scratch monitor on the base and ``cqm_lp`` RTL saw count 8 in 12 rounds, each with no push, and never with the old cases. The mutant applied by hand fails the run (``flow 12 popped frame 5049 before frame 5045``). Seed 5 then gives survivors 1, 2 and 93 at ``cqm`` (28 of 30, 19 of 20) 2 and 20 at ``cqm_lp`` (28 of 30, 20 of 20), and 1, 2 and 93 at ``cqm_2k`` (28 of 30, 19 of 20, in run 14's checkout), the mutants of release 1.1 that change no output. The step adds 39,269 cycles to the ``queues`` run, after its earlier steps, whose stimulus is unchanged.
+
+``make lp-worst-power`` on run 13's layout gives 98.24 mW on the open table (54.19 mW in the rule macros), against 97.63 mW on the layout of release 1.3.
+
+Run 14: the function checks again
+---------------------------------
+
+The new step changes the cases, so run 14 ran every check that reads them again, at commit ``1ff9980`` in run 13's checkout and on its layouts (which that commit does not change): ``signoff run signoff/LEVEL.toml -j 3 --only lock,design,bench,coverage,mutants,gatesim,faults,placement,power,goals`` at each level, five side by side, and the own checks that run the bench (``lp-cases``, ``g135-bench``, ``lp-compare``, ``lp-compare-fault``, ``2k-bench-depth``, ``2k-bench-faults``, ``2k-bench-indices``, ``2k-compare``, ``2k-compare-self``, ``2k-compare-fault``) one after the other beside them. Every check passed::
+
+   PASS  bench        16 of 16 items passed, 199 s        (cqm; likewise at each level)
+   PASS  coverage     3 of 3 items passed, 134 s         (100% of lines and branches at each level)
+   PASS  gatesim      24 of 24 items passed, 339 s
+   PASS  mutants      2 of 2 items passed, 434 s         (30 of 30, 20 of 20 at each level)
+   PASS  faults       3 of 3 items passed, 78 s
+   LP COMPARE PASS: 44 runs, every result in order, 3 cycles later or 6 within a stall's reach (370 s)
+   FAULTS PASS: the bench fails on all 34 broken copies
+   DEPTH COMPARE PASS: 44 runs (140 s)
+
+Power, the pop and lone-frame figures and the goals are those of run 13 at every level. ``make lp-compare`` now compares 416,985 results, 416,430 of them 3 cycles later outside a stall's reach and 7 and 548 within it.
+
+Not run here: a gate-level simulation with delays, which the fault of the core reset would need to show a corrupted row.

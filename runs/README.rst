@@ -302,6 +302,16 @@ Each run that decided something has a record in this folder, and the table gathe
      - 1.019 (``cqm``) to 1.096 (``cqm_peak``)
      - 14
 
+   * - Release 1.4, function checks again, commit 1ff9980 (run 14)
+     - the sign-off command's bench, coverage, mutant, gate-level, fault, power and goal checks at each level, and the own checks that run the bench, on run 13's layouts with the ``queues`` run's new free-cache step: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - 14
+
 The check-line files ``signoff_*.txt`` and ``release_*.txt`` hold those of run 13 and of the ``make release`` run on its layouts. Those of earlier runs are in the history, at the commits that their records name.
 
 Records: ``01_first_synthesis.rst`` (first synthesis and the size parameter), ``02_layout_closure.rst`` (layouts 1 to 10), ``03_full_rtl.rst`` (the full RTL in the final outline, its whole sign-off and the peak-rate layout), ``04_closure.rst`` (site density, decap and spare cells, ``make signoff`` in one piece), ``05_mutant_draws.rst`` (mutant draws 2 to 5 and the pop figures), ``06_release_1_1_verification.rst`` (model, testbench, coverage and mutants of release 1.1), ``07_eco_release_1_1.rst`` (the metal-only change of the base layout), ``08_release_1_1_signoff.rst`` (``make signoff`` of release 1.1 in one piece, and ``make release``), ``09_grade_135.rst`` (the 135 MHz grade: where the time went, the early clock branch, stages, site density, the bench at 7.40 ns, power estimate, and ``make signoff`` of release 1.2), ``10_release_1_2_1.rst`` (the bench's acknowledge window from the clock periods, the broken copies of the crossing, and ``make signoff`` and ``make release`` of release 1.2.1), ``11_release_1_3.rst`` (the two-step rule read of ``cqm_lp``: layouts 1 to 3, the comparison with release 1.1, the power, and ``make signoff`` of release 1.3), ``12_release_1_3_1.rst`` (the bench's classification latency and LLC frames, the comparison that judges every run, the mutant draws, and run 11, ``make signoff`` and ``make release`` of all four levels in one piece), ``13_release_1_4.rst`` (the derivative ``cqm_2k``: first synthesis, outline, floorplan trials, the early clock branch, layout and sign-off of run 12), ``14_release_1_4.rst`` (the mends of the spill behind a full release FIFO, the core reset at the rule macros and the peak-rate patch, and run 13, ``make signoff`` and ``make release`` of all five levels laid out again).

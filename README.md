@@ -10,7 +10,7 @@ The picture is drawn from the final base layout by `make picture`, and `doc/layo
 
 ## Targets and results
 
-All figures are from run 13 (`runs/14_release_1_4.rst`): `make signoff` in one piece from a clean clone of commit `2355bc8` on an empty build folder. The commits after it change no RTL, flow script or generated case: documents, run records, the form of the case generator and the peak-rate patch's offsets. Timing is sign-off's worst over both modes and the three corners.
+All figures are from run 13 (`runs/14_release_1_4.rst`): `make signoff` in one piece from a clean clone of commit `2355bc8` on an empty build folder. The commits after it change no RTL or flow script. They add a step to the `queues` run that fills a free cache to 8, and run 14 ran every check that reads the cases again at commit `1ff9980` on run 13's layouts: the sign-off command's bench, coverage, mutant, gate-level, fault, power and goal checks at each level and the own checks that run the bench, all passing with the same figures. Timing is sign-off's worst over both modes and the three corners.
 
 | Target (specification) | `cqm` | `cqm_peak` | `cqm_135` | `cqm_lp` | `cqm_2k` |
 | --- | --- | --- | --- | --- | --- |
@@ -30,11 +30,11 @@ All figures are from run 13 (`runs/14_release_1_4.rst`): `make signoff` in one p
 | Mutants: 26 of 30, 14 of 20 in control (default draw) | 30, 20 | 30, 20 | 30, 20 | 30, 20 | 30, 20 |
 | Pins, pin order, outline, macros and grid of the base | (base) | equal | equal | equal | own outline |
 
-`cqm_lp` keeps the base outline, which the specification's 51% of the base scan netlist fixed. The two-step read adds 648 flops, 392 of them the step-B copy of the held keys, so `cqm_lp` fills that outline to 53.4%, held to 54% by its floorplan check. `make lp-compare` runs `cqm_lp` beside the base RTL: in run 13, 415,417 results in 44 runs came in order, each 3 cycles later or 6 within the reach of a stall behind the policer, and the pop port, release channel and backlog bus followed at the same lateness in every run, but for two flows whose policing a refill in those 3 cycles changed, as the interface specification allows.
+`cqm_lp` keeps the base outline, which the specification's 51% of the base scan netlist fixed. The two-step read adds 648 flops, 392 of them the step-B copy of the held keys, so `cqm_lp` fills that outline to 53.4%, held to 54% by its floorplan check. `make lp-compare` runs `cqm_lp` beside the base RTL: in run 14, 416,985 results in 44 runs came in order, each 3 cycles later or 6 within the reach of a stall behind the policer, and the pop port, release channel and backlog bus followed at the same lateness in every run, but for two flows whose policing a refill in those 3 cycles changed, as the interface specification allows.
 
 ## Status
 
-Closed in run 13: all five levels give **SIGNOFF PASS**, every own check passes, and the five DEFs equal those of a first build at commit `d551fb1`, whose checksums `make signoff` holds. `make release` on those layouts gives **RELEASE PASSED** (record 23 of 23 at each). Check lines are in `runs/signoff_*.txt` and `runs/release_*.txt`. No item is pending.
+Closed in run 13, with the checks that read the cases again in run 14: all five levels give **SIGNOFF PASS**, every own check passes, and the five DEFs equal those of a first build at commit `d551fb1`, whose checksums `make signoff` holds. `make release` on those layouts gives **RELEASE PASSED** (record 23 of 23 at each). Check lines are in `runs/signoff_*.txt` and `runs/release_*.txt`. No item is pending.
 
 Release 1.4 adds `cqm_2k` and mends two faults of the RTL in every level: pops now go on while the release channel is held off, and a core reset no longer moves the rule macros' inputs between clock edges. The peak-rate patch applies again, and CI builds every level's patched copy. The base revision is laid out in full, like the other levels. The metal-only change of release 1.1 on the rebuilt release-1.0 layout (`eco/release.mk` with its scripts) and the checksums of the earlier layouts stay in `eco/`, outside the build and CI; they last ran at commit `7ccf5dc`.
 
@@ -44,7 +44,7 @@ Open, none of them a sign-off item:
 - `cqm_lp` classifies 3 cycles later than the base, 6 cycles later after a stall of 50 cycles or more behind the policer, and a refill of a flow's bucket in those 3 cycles can police a frame differently (interface specification, Classification). `make lp-compare` lists the policer run's two such flows as spans.
 - A table whose every rule survives step A and uses addresses and ports draws 98.2 mW at `cqm_lp`, by our own run on the layout of run 13 (`make lp-worst-power`), not by sign-off.
 - The netlists are 34% (base, peak and grade), 35% (`cqm_2k`) and 39% (`cqm_lp`) over the specification's cell estimates (`runs/01_first_synthesis.rst`).
-- Some mutants of the seeded draws change no output that any test can see (`runs/05_mutant_draws.rst`, `runs/12_release_1_3_1.rst`). The seed-5 draws were run on the RTL before the mends and not repeated.
+- Some mutants of the seeded draws change no output that any test can see (`runs/05_mutant_draws.rst`, `runs/12_release_1_3_1.rst`). At seed 5 on the mended RTL these are the only survivors, 28 of 30 and 19 of 20 at `cqm` and `cqm_2k`, 28 and 20 at `cqm_lp`, after a new step of the `queues` run killed mutant 94 (`runs/14_release_1_4.rst`).
 - The peak-rate layout meets setup by 0.894 ns, against 1.189 ns in release 1.0.
 - The rule macros' pin check runs in the benches that make builds, not in sign-off's own bench, which takes no check inside the design. A simulation without delays cannot show a row that a reset corrupts.
 - The drop analysis rests on assumed TopMetal2 feed points every 150 um, and DRC and LVS take the SRAMs as the kit's black boxes (`doc/integration.rst`).
