@@ -330,6 +330,9 @@ module cqm_tb;
         OP_CORE_RELEASE: begin
           core_reset_release(p2, p3);
         end
+        OP_CORE_PULSE: begin
+          core_reset_pulse(p2, p3, p1[7:0], p1[15:8]);
+        end
         OP_CTL_RESET: begin
           ctl_reset_assert();
         end

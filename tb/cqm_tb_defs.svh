@@ -31,6 +31,7 @@ localparam logic [7:0] OP_CORE_RELEASE = 8'h31;
 localparam logic [7:0] OP_CTL_RESET = 8'h32;
 localparam logic [7:0] OP_CTL_RELEASE = 8'h33;
 localparam logic [7:0] OP_TEST_MODE = 8'h34;
+localparam logic [7:0] OP_CORE_PULSE = 8'h35;
 localparam logic [7:0] OP_EPOCH = 8'h40;
 localparam logic [7:0] OP_RESULTS_MARK = 8'h41;
 localparam logic [7:0] OP_FIGURE = 8'h42;

@@ -315,6 +315,10 @@ int resets_in_reads = 0;
 task automatic core_reset_assert(input int phase);
   @(posedge core_clk);
   #(core_period * ((phase == 0) ? 0.37 : real'(phase) / 1000.0));
+  core_reset_fall();
+endtask
+
+task automatic core_reset_fall();
 `ifdef CQM_PIN_WATCH
   if (cqm_tb_pins::writing > 0) begin
     resets_in_writes++;
@@ -339,12 +343,34 @@ endtask
 task automatic core_reset_release(input int header_cycles, input int pop_cycles);
   @(posedge core_clk);
   #(core_period * 0.41);
+  core_reset_rise(header_cycles, pop_cycles);
+endtask
+
+task automatic core_reset_rise(input int header_cycles, input int pop_cycles);
   core_rst_n = 1'b1;
   core_release_cycle = cycle;
   raise_at_once = 1'b1;
   fork
     watch_release(header_cycles, pop_cycles);
   join_none
+endtask
+
+// Core reset pulse within one core_clk period, low from fall to rise thousandths of the period
+// after the edge, so that no edge sees it. The header and pop sources look at core_rst_n only on
+// edges, so both must be idle.
+task automatic core_reset_pulse(input int fall, input int rise, input int header_cycles, input int pop_cycles);
+  if (fall < 1 || rise <= fall || rise > 999) begin
+    fail($sformatf("core reset pulse from %0d to %0d thousandths does not fit between two edges", fall, rise));
+    return;
+  end
+  if (!header_source_idle() || !pop_source_idle()) begin
+    fail("core reset pulse with a header or a pop in flight");
+  end
+  @(posedge core_clk);
+  #(core_period * real'(fall) / 1000.0);
+  core_reset_fall();
+  #(core_period * real'(rise - fall) / 1000.0);
+  core_reset_rise(header_cycles, pop_cycles);
 endtask
 
 // first cycles after a core reset in which each port accepts
