@@ -57,6 +57,7 @@ OP_CORE_RELEASE = 0x31
 OP_CTL_RESET = 0x32
 OP_CTL_RELEASE = 0x33
 OP_TEST_MODE = 0x34
+OP_CORE_PULSE = 0x35
 OP_EPOCH = 0x40
 OP_RESULTS_MARK = 0x41
 OP_FIGURE = 0x42
@@ -167,6 +168,22 @@ SLOT_RESET_DELAYS = range(10, 14)
 RESET_ROUND_CYCLES = 3600
 CUT_RULE = 100
 KEPT_RULES = (97, 99, 101, 4, 1)
+
+# Core reset pulses that fall and rise between two core_clk edges, as (fall, rise) thousandths of
+# the period after the first. A commit of rule 4 (bank 1, row 1) is raised at one phase of the two
+# clocks, and a pulse follows it after each of these numbers of core cycles, which put it in each
+# write cycle of the slot at 8.70 ns and at 7.40 ns. A frame is offered three cycles after each
+# pulse, so that a pass runs, and the other rules of bank 1 are read back.
+PULSE_PHASES = ((230, 690), (100, 450), (550, 950))
+PULSE_SLOT_DELAYS = range(9, 14)
+PULSE_CUT_RULE = 4
+PULSE_KEPT_RULES = (1, 43, 97, 190)
+PULSE_FRAME_CYCLES = 3
+# 200 core cycles are 87 control cycles at 8.70 ns and 74 at 7.40 ns
+ALIGN_CYCLES = 200
+# watchdog cycles for each of those rounds, 1.5 times a round at 7.40 ns, and one more per phase
+# for the pulses without a commit
+PULSE_ROUND_CYCLES = 3900
 
 
 # frames that each counter must count, queued and released, so that its bit 7 is set
@@ -457,6 +474,13 @@ class Case:
         self.op(OP_CORE_RESET, 0, phase)
         self.op(OP_WAIT, 0, hold_cycles)
         self.op(OP_CORE_RELEASE, 0, header_edges, pop_edges)
+        self.model.core_reset()
+        self.queues_known = True
+        self.unknown = set()
+
+    def core_reset_pulse(self, fall, rise, header_edges=0, pop_edges=0):
+        """A core reset that falls and rises within one core_clk period, in thousandths of it."""
+        self.op(OP_CORE_PULSE, header_edges | (pop_edges << 8), fall, rise)
         self.model.core_reset()
         self.queues_known = True
         self.unknown = set()
@@ -2018,7 +2042,7 @@ def reset_mid_header(case, frames, **reset):
 
 
 def run_core_reset(folder):
-    """Core resets in mid-traffic: during a waiting commit, mid-header and while idle."""
+    """Core resets in mid-traffic: during a waiting commit, mid-header, between two edges and while idle."""
     case = Case("core_reset", 919, 64000 + DEEPER * DEEPER_FRAME_CYCLES * (CUT_FILL_FRAMES + cm.DESCRIPTORS))
     install_flow_rules(case, range(15))
     case.write(cm.REG_CONFIG, 15)
@@ -2090,6 +2114,9 @@ def run_core_reset(folder):
     case.note()
 
     resets_between_edges(case)
+    case.note()
+
+    pulses_between_edges(case)
     case.note()
 
     # a core reset while idle, then a register access and a pop at once
@@ -2179,6 +2206,74 @@ def resets_between_edges(case):
         install_flow_rules(case, range(4), first_index=20)
         traffic_after_reset(case, 9)
     case.op(OP_CHECK_RESETS, 0, 2 * len(RESET_PHASES), len(RESET_PHASES))
+
+
+def pulse_round(case, delay, phase, old_word, new_word):
+    """A commit of rule 4 cut by a core reset pulse, then a frame whose pass must write no rule."""
+    fall, rise = phase
+    case.install(PULSE_CUT_RULE, old_word)
+    case.stage(new_word)
+    case.op(OP_ALIGN, 0, ALIGN_CYCLES, 0)
+    case.op(OP_REQ_START, cm.REG_RULE_CMD | (1 << 12), (cm.OP_COMMIT << 8) | PULSE_CUT_RULE)
+    case.op(OP_WAIT, 0, delay)
+    case.core_reset_pulse(fall, rise, RESET_HEADER_EDGES, RESET_POP_EDGES)
+    case.op(OP_WAIT, 0, PULSE_FRAME_CYCLES)
+    traffic_frame(case, range(10))
+    case.send()
+    case.op(OP_REQ_FINISH, 0, 0, MASK32)
+    failed = (1 << 16) | (cm.OP_COMMIT << 8) | PULSE_CUT_RULE
+    case.op(OP_READ_CHOOSE, cm.REG_RULE_CMD, 0, failed)
+    case.settle(200)
+
+    # staging words cleared, every other rule of bank 1 intact, the cut rule old or new per word
+    for w in range(8):
+        case.read(cm.REG_STAGE + w)
+    for index in PULSE_KEPT_RULES:
+        case.read_rule(index)
+    case.command(PULSE_CUT_RULE, cm.OP_READ)
+    for w in range(8):
+        case.op(OP_READ_EITHER, cm.REG_STAGE + w, (new_word >> (32 * w)) & MASK32, (old_word >> (32 * w)) & MASK32)
+    case.model.rule_words[PULSE_CUT_RULE] = None
+    case.forget_staging()
+
+
+def pulses_between_edges(case):
+    """Core reset pulses that no core_clk edge sees low.
+
+    The core's registers are cleared at once, but the flops that drive the rule macros' pins and
+    the staging words take a copy of the reset that asserts only on an edge. That copy must still
+    assert: the staging words read 0 after each pulse, and a slot cut by one must not leave its
+    write enable up for the next pass, which would write the cut word into every row of the macro.
+    A staging write raised at once after a pulse must land, though the copy releases two edges
+    after the rest of the core.
+    """
+    rng = case.rng
+    case.more_watchdog(len(PULSE_PHASES) * (len(PULSE_SLOT_DELAYS) + 1) * PULSE_ROUND_CYCLES)
+
+    # staging words
+    for fall, rise in PULSE_PHASES:
+        for w in range(8):
+            case.write(cm.REG_STAGE + w, rng.getrandbits(32) | 1)
+        case.core_reset_pulse(fall, rise, RESET_HEADER_EDGES, RESET_POP_EDGES)
+        for w in range(8):
+            case.read(cm.REG_STAGE + w)
+
+    # a staging write in the first cycle after a pulse
+    for fall, rise in PULSE_PHASES:
+        case.core_reset_pulse(fall, rise, RESET_HEADER_EDGES, RESET_POP_EDGES)
+        case.write(cm.REG_STAGE + 7, rng.getrandbits(32) | 1)
+        case.op(OP_CHECK_ACK, 0, CORE_RESET_ACK_EDGES - 1, CORE_RESET_ACK_EDGES + 1)
+        for w in range(8):
+            case.read(cm.REG_STAGE + w)
+
+    # commits of rule 4 cut in every cycle of their slot
+    for index in PULSE_KEPT_RULES:
+        case.install(index, unused_rule_word(rng))
+    old_word, new_word = unused_rule_word(rng), unused_rule_word(rng)
+    for phase in PULSE_PHASES:
+        for delay in PULSE_SLOT_DELAYS:
+            pulse_round(case, delay, phase, old_word, new_word)
+    case.op(OP_CHECK_RESETS, 0, 4 * len(PULSE_PHASES), 0)
 
 
 def cut_fill(case):
