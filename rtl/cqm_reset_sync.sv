@@ -1,4 +1,5 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges
+// Reset synchronizer: asynchronous assertion, release after two clock edges;
+// the edge copy follows two edges later in both directions
 module cqm_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -20,10 +21,11 @@ module cqm_reset_sync (
     end
   end
 
-  // Copy whose assertion also waits for a clock edge, for flops that drive
-  // SRAM pins: an asynchronous clear would move those pins inside the
-  // macro's setup and hold window. The second stage holds the copy high
-  // while the first settles, and the release follows stage2 on its edge.
+  // Copy for the flops that drive SRAM pins. It asserts and releases only
+  // just after a clock edge, so those pins never move inside the macro's
+  // setup and hold window. Two flops follow stage2: the first may catch its
+  // asynchronous fall, the second settles it. A reset that sees no edge while
+  // low still holds stage2 low for two edges, so the copy asserts for it too.
   logic edge_stage1;
   logic edge_stage2;
 
@@ -34,6 +36,6 @@ module cqm_reset_sync (
 
   // scan drives the reset straight from the pin so that the tester controls it
   assign rst_n_out = test_mode ? rst_n_in : stage2;
-  assign rst_n_edge_out = test_mode ? rst_n_in : (stage2 | edge_stage2);
+  assign rst_n_edge_out = test_mode ? rst_n_in : edge_stage2;
 
 endmodule
