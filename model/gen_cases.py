@@ -2042,7 +2042,7 @@ def reset_mid_header(case, frames, **reset):
 
 
 def run_core_reset(folder):
-    """Core resets in mid-traffic: during a waiting commit, mid-header, between two edges and while idle."""
+    """Core resets in mid-traffic: during a waiting commit, mid-header and while idle."""
     case = Case("core_reset", 919, 64000 + DEEPER * DEEPER_FRAME_CYCLES * (CUT_FILL_FRAMES + cm.DESCRIPTORS))
     install_flow_rules(case, range(15))
     case.write(cm.REG_CONFIG, 15)
