@@ -245,7 +245,7 @@ Counting the edge that takes a lone frame's last beat as edge 0, its queued stat
 
 A rule change is atomic for a pass. A pass compares every frame against either the old rule or the new one, never a mix of the two or of their valid bits.
 
-In ``cqm_lp``, the base revision of release 1.3 with the two-step rule read, every frame leaves classification exactly 3 ``core_clk`` cycles later than in the base revision, so its descriptor is queued, its backlog counted and its handle released 3 cycles later. A lone frame at light load leaves classification 74 cycles after the parser takes it, against 71. A rule read-back is acknowledged 2 ``core_clk`` cycles later than in the base revision, which stays within the bound of the register port. Nothing else that a port sees changes: throughput, order, the rule commands' effect on passes, registers, ``REG_ID`` and every other timing are those of release 1.1. Three consequences of the later results remain. A frame reaches the policer and the queue manager 3 cycles later, so a write of their registers within 3 cycles of a frame's arrival there can act on the frame in one revision and not in the other. For the same reason a refill of the frame's bucket that falls in those 3 cycles counts for it in ``cqm_lp`` and not in release 1.1, because the refill counter runs without regard to frames, so a frame at the edge of conformance can be queued in one revision and released in the other. And a pass starts only when one of two result records is free, which happens 3 cycles later too, so after ``hdr_tready`` has been held low by a stall of 50 cycles or more behind the policer (for example, a full release FIFO with ``pop_rel_ready`` low), a pass can start 3 cycles later than in release 1.1, and the results behind it come 6 cycles later. Their order is the same.
+In ``cqm_lp``, the base revision of release 1.3 with the two-step rule read, every frame leaves classification exactly 3 ``core_clk`` cycles later than in the base revision, so its descriptor is queued, its backlog counted and its handle released 3 cycles later. A lone frame at light load leaves classification 74 cycles after the parser takes it, against 71. A rule read-back is acknowledged 2 ``core_clk`` cycles later than in the base revision, which stays within the bound of the register port. Nothing else that a port sees changes: throughput, order, the rule commands' effect on passes, registers, ``REG_ID`` and every other timing are those of release 1.1. In the comparisons of ``cqm_lp`` and ``cqm_2k``, release 1.1 means the base revision with the two mends of release 1.4. Three consequences of the later results remain. A frame reaches the policer and the queue manager 3 cycles later, so a write of their registers within 3 cycles of a frame's arrival there can act on the frame in one revision and not in the other. For the same reason a refill of the frame's bucket that falls in those 3 cycles counts for it in ``cqm_lp`` and not in release 1.1, because the refill counter runs without regard to frames, so a frame at the edge of conformance can be queued in one revision and released in the other. And a pass starts only when one of two result records is free, which happens 3 cycles later too, so after ``hdr_tready`` has been held low by a stall of 50 cycles or more behind the policer (for example, a full release FIFO with ``pop_rel_ready`` low), a pass can start 3 cycles later than in release 1.1, and the results behind it come 6 cycles later. Their order is the same.
 
 Policer
 -------
