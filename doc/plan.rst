@@ -69,9 +69,9 @@ Clocks and resets
 
 ``core_rst_n`` and ``ctl_rst_n`` assert asynchronously and are released through a ``cqm_reset_sync`` on their own clock. Each acts on its own domain only. The register section above gives the bridge's behaviour at each reset, and the interface specification the state of every port and register.
 
-The rule macros need one more step. A 64x64 macro samples its enables, address and write data at the clock edge, with ``A_MEN`` needing 0.32 to 0.97 ns of setup and about 0.38 ns of hold at the slow corner, and these pins are driven from flops in pass control and the register hub with no flop between. A reset that cleared these flops between two edges could catch the row address half cleared inside that window, or pulse the decoded write enable of another macro, and a macro would then write a row that no command named. So ``cqm_reset_sync`` of the core has a second output (``core_rst_n_edge`` in ``cqm``), whose assertion is also synchronized to ``core_clk``. Two flops sample the synchronized reset, and the output is their second stage ORed with the synchronized reset (both active low). It asserts just after the second ``core_clk`` edge after ``core_rst_n`` falls (the third when the first flop samples the fall too late), and it releases on the same edge as the core reset of the rest of the core. In test mode it follows the pin, like the other reset.
+The rule macros need one more step. A 64x64 macro samples its enables, address and write data at the clock edge, with ``A_MEN`` needing 0.32 to 0.97 ns of setup and about 0.38 ns of hold at the slow corner, and these pins are driven from flops in pass control and the register hub with no flop between. A reset that cleared these flops between two edges could catch the row address half cleared inside that window, or pulse the decoded write enable of another macro, and a macro would then write a row that no command named. So ``cqm_reset_sync`` of the core has a second output (``core_rst_n_edge`` in ``cqm``) that moves only just after a ``core_clk`` edge. Two flops follow the synchronized reset, and the output is the second of them. It asserts just after the second ``core_clk`` edge after ``core_rst_n`` falls (the third when the first flop samples the fall too late). This holds for every core reset, however short: the synchronized reset falls with ``core_rst_n`` and rises only at the second edge after ``core_rst_n`` rises, so the first flop samples it low even when ``core_rst_n`` was low at no edge. The output releases two edges after the core reset of the rest of the core, just after the fourth edge after ``core_rst_n`` rises (the fifth when the synchronizer's first flop resolves late). The flops behind it are therefore cleared no later than the rest of the core leaves reset, before the parser takes its first beat (fourth edge) or the register hub its first access (eighteenth edge), and they are released before a frame taken after the reset can start a pass. In test mode it follows the pin, like the other reset.
 
-This output clears the flops that drive the rule macros' enables, write enables, address and write data: the slot step counter, ``bank_rd_en``, ``bank_row`` and ``bank_wr_en`` in ``cqm_pass_ctrl``, and the eight rule staging words in ``cqm_regs``. The rule macros' inputs then change only just after a ``core_clk`` edge, also when a core reset asserts, and a core reset changes no row other than the one that a commit cut by it was writing. Until these flops clear, that commit may write its own row again with words of the same command. The row can then hold old and new words, so it is undefined until it is committed again. The same holds at ``cqm_lp``. Like the other synchronized resets, this copy is timed as recovery and removal from its two flops.
+This output clears the flops that drive the rule macros' enables, write enables, address and write data: the slot step counter, ``bank_rd_en``, ``bank_row`` and ``bank_wr_en`` in ``cqm_pass_ctrl``, and the eight rule staging words in ``cqm_regs``. The rule macros' inputs then change only just after a ``core_clk`` edge, also when a core reset asserts or releases, and a core reset changes no row other than the one that a commit cut by it was writing. Until these flops clear, that commit may write its own row again with words of the same command. The row can then hold old and new words, so it is undefined until it is committed again. The same holds at ``cqm_lp``. Like the other synchronized resets, this copy is timed as recovery and removal, from its second flop.
 
 Configuration registers sit in the units that use them, on a register bus that ``cqm_regs`` drives from the core side of the bridge. A unit answers a read in the cycle after the request from a flop of its own, so no read path crosses the die in one cycle.
 

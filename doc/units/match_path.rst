@@ -311,7 +311,7 @@ Reset
 
 The core reset clears the sequencing, the count of the next set, the side FIFO pointers, the result records, the 192 valid bits, the comparator pipeline flags and ``cls_valid``. Keys, handles and rule words are not cleared, and the macros keep their contents, so every rule is invalid until it is committed again. Frames inside the path are lost with the rest of the core's state, and a command in flight is abandoned, as the registers are reset too. ``desc_ready`` and ``cls_valid`` are low during the reset. ``desc_ready`` stays low in the first cycle after the reset is released and rises in the second.
 
-The slot step counter, ``bank_rd_en``, ``bank_row`` and ``bank_wr_en`` drive the macros' enables and address with no flop between, so they take the core reset through the copy whose assertion is also synchronized to ``core_clk`` (see Clocks and resets). They clear just after the second ``core_clk`` edge after ``core_rst_n`` falls (the third when the first flop samples the fall too late) and release with the rest of the core. The macros' inputs therefore change only just after a clock edge, also when a reset asserts, and a reset changes no row other than the one that a commit cut by it was writing. Until these flops clear, that commit may write its own row again with words of the same command, and the row is undefined until it is committed again. The write data comes from the staging words, which the registers clear in the same way.
+The slot step counter, ``bank_rd_en``, ``bank_row`` and ``bank_wr_en`` drive the macros' enables and address with no flop between, so they take the core reset through the copy whose assertion is also synchronized to ``core_clk`` (see Clocks and resets). They clear just after the second ``core_clk`` edge after ``core_rst_n`` falls (the third when the first flop samples the fall too late), for every core reset however short, and release two edges after the rest of the core, before a frame taken after the reset can start a pass. The macros' inputs therefore change only just after a clock edge, also when a reset asserts or releases, and a reset changes no row other than the one that a commit cut by it was writing. Until these flops clear, that commit may write its own row again with words of the same command, and the row is undefined until it is committed again. The write data comes from the staging words, which the registers clear in the same way.
 
 Sizes
 ~~~~~
@@ -480,6 +480,6 @@ Rule commands keep their slot and its cost to the passes. The slot is taken in s
 
 So no pass sees a rule half old and half new. A commit costs the passes 4 cycles and an invalidate or a read-back 1, as before. Commits and invalidates are acknowledged in the same cycle as in the base revision, and a read-back two cycles later, so its worst latency under traffic becomes 68 cycles, equal to a commit's. The interface's bound of 69 core cycles holds with k = 3. A slot that waited until step B had left the pass would cost 7 cycles for a commit and break that bound (finding 30).
 
-A core reset clears the alive masks, the read requests and the flags that say which macro was read, so no macro is enabled by a stale mask after the reset. As in the base revision, the inputs of every rule macro, those of step B included, change only just after a ``core_clk`` edge when a core reset asserts. ``test_mode`` still holds every macro enable off in the SRAM wrappers, and the new clock gates take ``scan_en`` as their test enable, as the others do.
+A core reset clears the alive masks, the read requests and the flags that say which macro was read, so no macro is enabled by a stale mask after the reset. As in the base revision, the inputs of every rule macro, those of step B included, change only just after a ``core_clk`` edge when a core reset asserts or releases. ``test_mode`` still holds every macro enable off in the SRAM wrappers, and the new clock gates take ``scan_en`` as their test enable, as the others do.
 
 Throughput and order do not change. A pass starts only when one of the two result records is free, and a record is freed three cycles later than in the base revision, when its last frame leaves. This moves a pass start only if ``cls_ready`` is held low for long enough to keep both records full, about 50 cycles. Then the results come more than three cycles late, but still in order.

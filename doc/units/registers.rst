@@ -254,8 +254,9 @@ words are the rule macros' write data, so they take the core reset through the
 copy whose assertion is also synchronized to ``core_clk`` (see Clocks and
 resets). They clear just after the second ``core_clk`` edge after
 ``core_rst_n`` falls (the third when the first flop samples the fall too
-late), so the write data never changes between clock edges, and they release
-with the rest of the core.
+late), for every core reset however short, so the write data never changes
+between clock edges. They release two edges after the rest of the core, long
+before the hub takes its first access.
 
 .. list-table::
    :header-rows: 1
