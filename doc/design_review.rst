@@ -281,7 +281,7 @@ This review read the derivative's plan against the requirements, the interface s
 Later defects
 -------------
 
-Rows 38 to 40 are defects of the design and its build that the reviews above did not find.
+Rows 38 to 41 are defects of the design and its build that the reviews above did not find.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +307,8 @@ Rows 38 to 40 are defects of the design and its build that the reviews above did
      - serious
      - The patch is renewed, and CI builds every level's patched copy, so a patch that no longer applies fails CI.
      - ``make ci`` builds every level's patched copy (``ci-peak`` beside ``ci-g135``, ``ci-lp`` and ``ci-2k``). Before the renewal ``ci-peak`` failed on the two hunks.
+   * - 41
+     - ``core_rst_n`` falls about 2 ns after a ``core_clk`` edge and rises about 4 ns later, before the next edge, in the second cycle of a commit slot of rule 4 (bank 1, row 1). The reset copy was the synchronized reset ORed with the second of two flops that sample it, and for a reset that sees no edge while low the two inputs switch in opposite directions at the same edge, so the copy never asserts. The staging words keep their values, ``bank_wr_en`` and the slot step stay set, and the next pass writes rule 4's second word into row 0 to 63 of macro 1 of bank 1.
+     - serious
+     - The copy is the second flop alone, so it asserts for every core reset and moves only just after an edge. It releases two edges after the rest of the core, before the core takes an access or starts a pass.
+     - ``core_reset`` run, pulses between edges (``pulses_between_edges``): pulses at three points of the period, with ``REG_STAGE`` read as 0 after each, a staging write raised at once after the release, and commits of rule 4 cut in each write cycle of their slot, followed by a pass and read-back of rules 1, 43, 97 and 190 of bank 1. On the earlier copy the staging words keep their values and the kept rules read rule 4's words. Sign-off's fault list puts the earlier copy back (``tests/faults/reset_copy_or.patch``), and the bench must fail it.

@@ -118,3 +118,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ack_early.patch"
 fails = "bench"
+
+# The edge copy of the core reset as it was before release 1.4.1, the
+# synchronized reset ORed with its second flop, must fail the bench: a core
+# reset that no edge sees low then never asserts it.
+[[fault]]
+name = "reset_copy_or"
+patch = "tests/faults/reset_copy_or.patch"
+fails = "bench"

@@ -149,3 +149,11 @@ name = "d2k_compare_qcount_ack"
 build = "patch -p1 -s -d build/2k/src < tests/faults/d2k_compare_qcount_ack.patch"
 command = "make --no-print-directory 2k-compare-short"
 says = "runs differ"
+
+# The edge copy of the core reset as it was before release 1.4.1, the
+# synchronized reset ORed with its second flop, must fail the bench: a core
+# reset that no edge sees low then never asserts it.
+[[fault]]
+name = "reset_copy_or"
+build = "patch -p1 -s -d build/2k/src < tests/faults/reset_copy_or.patch"
+fails = "bench"

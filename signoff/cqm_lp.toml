@@ -149,3 +149,11 @@ name = "lp_result_after_stall"
 build = "patch -p1 -s -d build/lp/src < tests/faults/lp_result_after_stall.patch"
 command = "make --no-print-directory lp-compare-short"
 says = "COMPARE FAIL"
+
+# The edge copy of the core reset as it was before release 1.4.1, the
+# synchronized reset ORed with its second flop, must fail the bench: a core
+# reset that no edge sees low then never asserts it.
+[[fault]]
+name = "reset_copy_or"
+build = "patch -p1 -s -d build/lp/src < tests/faults/reset_copy_or.patch"
+fails = "bench"

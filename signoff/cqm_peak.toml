@@ -104,3 +104,11 @@ max = 1
 figure = "bench_lone_frame_cycles"
 min = 77
 max = 77
+
+# The edge copy of the core reset as it was before release 1.4.1, the
+# synchronized reset ORed with its second flop, must fail the bench: a core
+# reset that no edge sees low then never asserts it.
+[[fault]]
+name = "reset_copy_or"
+build = "patch -p1 -s -d build/peak/src < tests/faults/reset_copy_or.patch"
+fails = "bench"
