@@ -22,7 +22,7 @@ endef
 .PHONY: FORCE cts global-route route final gds views picture clock-report power-sources
 
 # clock tree, with the repair after it
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route_rc.tcl flow/cts.tcl flow/spares.tcl flow/post_cts.tcl $(SDC_FILES),libraries and parasitics|clock tree))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route_rc.tcl flow/cts.tcl flow/spares.tcl flow/post_cts.tcl flow/port_buffers.tcl $(SDC_FILES),libraries and parasitics|clock tree))
 $(STAMPS)/cts.sum: $(FLOW_DIR)/placed.def
 
 cts: $(RESULTS)/4_cts.odb
@@ -50,7 +50,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 
 # Final database, its DEF (sign-off and OpenROAD can't read the layout
 # tool's database), the GDS and the synthesized netlist beside them.
-$(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/route_rc.tcl $(wildcard flow/eco.tcl),libraries and parasitics|finish))
+$(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/route_rc.tcl $(wildcard flow/eco.tcl) flow/port_buffers.tcl,libraries and parasitics|finish))
 $(STAMPS)/final.sum: $(RESULTS)/5_route.odb
 
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds

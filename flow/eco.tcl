@@ -29,27 +29,47 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Repairs with a small margin, in the gaps that the fill cells leave. The
-# decap cells stay: they were placed before the detailed route, and the router
-# has wired round them.
-set fillers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] in $::env(CQM_FILL_CELLS)} {
-    odb::dbInst_destroy $inst
-    incr fillers
+# Repairs in the gaps that the fill cells leave, against the extracted wires.
+# The decap cells stay: they were placed before the detailed route, and the
+# router has wired round them. A repaired net is routed anew and can come out
+# longer than its estimate, so a round that leaves slew or capacitance misses
+# is followed by another with a wider margin.
+proc eco_round {work round margin} {
+  set fillers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(CQM_FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+      incr fillers
+    }
+  }
+  utl::info FLW 930 "Round $round: took out $fillers fill cells, margin $margin %."
+  global_route -start_incremental
+  hold_port_buffers
+  repair_design -cap_margin $margin -slew_margin $margin
+  repair_timing -setup_margin 0.05 -hold_margin 0.05 -hold_missed_only
+  free_port_buffers
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $work/eco_route_drc_$round.rpt
+  filler_placement $::env(CQM_FILL_CELLS)
+  global_connect
+}
+
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+source [file join [file dirname [info script]] port_buffers.tcl]
+foreach {round margin} {1 5 2 10 3 15} {
+  eco_round $work $round $margin
+  read_extraction $rules $work
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set misses [electrical_misses]
+  utl::info FLW 931 "Round $round leaves $misses slew and capacitance misses."
+  if {$misses == 0} {
+    break
   }
 }
-utl::info FLW 930 "Took out $fillers fill cells."
-global_route -start_incremental
-repair_design -cap_margin 5 -slew_margin 5
-repair_timing -setup_margin 0.05 -hold_margin 0.05 -hold_missed_only
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $work/eco_route_drc.rpt
-filler_placement $::env(CQM_FILL_CELLS)
-global_connect
-
-read_extraction $rules $work
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_port_buffers

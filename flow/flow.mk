@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   CQM_ROOT=$(ROOT) CQM_NETLIST=$(ROOT)/$(SYNTH_DIR)/cqm.v \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(FLOW_THREADS) \
   -o $(ROOT)/$(RESULTS)/1_2_yosys.v -o $(ROOT)/$(RESULTS)/1_2_yosys.sdc
-FLOW_SCRIPTS := flow/config.mk $(addprefix flow/,geometry.tcl tracks.tcl pins.tcl macros.tcl keepouts.tcl rows.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl repair.tcl write_def.tcl)
+FLOW_SCRIPTS := flow/config.mk $(addprefix flow/,geometry.tcl tracks.tcl pins.tcl macros.tcl keepouts.tcl rows.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl repair.tcl port_buffers.tcl write_def.tcl)
 SAVE_DEF = ODB=$(1) DEF=$(2) $(LAYOUT) flow/write_def.tcl > $(2).log 2>&1
 
 .PHONY: synth synth-sizes floorplan global-place place place-timing trial-route check-floorplan flow-ci equiv early

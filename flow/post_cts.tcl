@@ -78,6 +78,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup and hold at both corners, then legal places for the new cells
+source [file join [file dirname [info script]] port_buffers.tcl]
+hold_port_buffers
 repair_timing_helper
+free_port_buffers
 detailed_placement
 check_placement -verbose
