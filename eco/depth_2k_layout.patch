@@ -133,8 +133,8 @@ index 656a252..b1ce9d9 100644
 +source $::env(EARLY_CLOCK_SCRIPT)
 +
  # setup and hold at both corners, then legal places for the new cells
- repair_timing_helper
- detailed_placement
+ source [file join [file dirname [info script]] port_buffers.tcl]
+ hold_port_buffers
 diff --git a/scripts/scan_shift.py b/scripts/scan_shift.py
 index 80b5c6b..0480f89 100755
 --- a/scripts/scan_shift.py

@@ -89,8 +89,8 @@ index 656a252..cb113bf 100644
 +source $::env(EARLY_CLOCK_SCRIPT)
 +
  # setup and hold at both corners, then legal places for the new cells
- repair_timing_helper
- detailed_placement
+ source [file join [file dirname [info script]] port_buffers.tcl]
+ hold_port_buffers
 diff --git a/flow/views.mk b/flow/views.mk
 index 3764b4d..ce76825 100644
 --- a/flow/views.mk
