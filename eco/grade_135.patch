@@ -6,8 +6,8 @@ index f233fc5..02d0201 100644
  .PHONY: FORCE cts global-route route final gds views picture clock-report power-sources
  
  # clock tree, with the repair after it
--$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route_rc.tcl flow/cts.tcl flow/spares.tcl flow/post_cts.tcl $(SDC_FILES),libraries and parasitics|clock tree))
-+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route_rc.tcl flow/cts.tcl flow/spares.tcl flow/post_cts.tcl eco/grade_135_macro_clock.tcl $(SDC_FILES),libraries and parasitics|clock tree))
+-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route_rc.tcl flow/cts.tcl flow/spares.tcl flow/post_cts.tcl flow/port_buffers.tcl $(SDC_FILES),libraries and parasitics|clock tree))
++$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route_rc.tcl flow/cts.tcl flow/spares.tcl flow/post_cts.tcl flow/port_buffers.tcl eco/grade_135_macro_clock.tcl $(SDC_FILES),libraries and parasitics|clock tree))
  $(STAMPS)/cts.sum: $(FLOW_DIR)/placed.def
  
  cts: $(RESULTS)/4_cts.odb
