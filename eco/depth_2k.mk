@@ -83,9 +83,9 @@ $(D2K_DIR)/flow/global_route.def: $(D2K_RESULTS)/5_1_grt.odb
 	  echo "== $$stage"; AFTER_TREE=1 $(D2K_MAKE) check-floorplan CHECK_DEF=../flow/$$stage.def || exit 1; \
 	done
 
-# A rebuild of the release-1.4 layout must give the same DEF, whose checksum
-# (sha256sum of the DEF built at commit d551fb1) eco/depth_2k_1_4.sha256 holds.
+# A rebuild of the release-1.4.1 layout must give the same DEF, whose checksum
+# (sha256sum of the DEF built at commit 8ac6b76) eco/depth_2k_1_4_1.sha256 holds.
 .PHONY: 2k-check-frozen
 
 2k-check-frozen:
-	cd $(D2K_DIR)/flow && sha256sum -c $(ROOT)/eco/depth_2k_1_4.sha256
+	cd $(D2K_DIR)/flow && sha256sum -c $(ROOT)/eco/depth_2k_1_4_1.sha256

@@ -63,9 +63,9 @@ g135-bench:
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(G135_BENCH_DIR) BENCH_PERIOD_NS=$(G135_PERIOD_NS) \
 	  BENCH_DESIGN=designs/cqm_135.json
 
-# A rebuild of the grade's release-1.4 layout must give the same DEF, whose
-# checksum (sha256sum of the DEF built at commit d551fb1) eco/grade_135_1_4.sha256 holds.
+# A rebuild of the grade's release-1.4.1 layout must give the same DEF, whose
+# checksum (sha256sum of the DEF built at commit 8ac6b76) eco/grade_135_1_4_1.sha256 holds.
 .PHONY: g135-check-frozen
 
 g135-check-frozen:
-	cd $(G135_DIR)/flow && sha256sum -c $(ROOT)/eco/grade_135_1_4.sha256
+	cd $(G135_DIR)/flow && sha256sum -c $(ROOT)/eco/grade_135_1_4_1.sha256

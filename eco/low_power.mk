@@ -116,9 +116,9 @@ lp-check-stages: lp-src $(LP_STAGE_DEFS)
 
 include eco/lp_compare.mk
 
-# A rebuild of the release-1.4 layout must give the same DEF, whose checksum
-# (sha256sum of the DEF built at commit d551fb1) eco/low_power_1_4.sha256 holds.
+# A rebuild of the release-1.4.1 layout must give the same DEF, whose checksum
+# (sha256sum of the DEF built at commit 8ac6b76) eco/low_power_1_4_1.sha256 holds.
 .PHONY: lp-check-frozen
 
 lp-check-frozen:
-	cd $(LP_DIR)/flow && sha256sum -c $(ROOT)/eco/low_power_1_4.sha256
+	cd $(LP_DIR)/flow && sha256sum -c $(ROOT)/eco/low_power_1_4_1.sha256

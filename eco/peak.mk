@@ -67,9 +67,9 @@ COMPARE_LEFS = $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/*.lef)
 compare-revisions:
 	$(PYTHON) scripts/compare_revisions.py --lef $(COMPARE_LEFS) -- $(COMPARE_BASE) $(COMPARE_PEAK)
 
-# A rebuild of the release-1.4 layout must give the same DEF, whose checksum
-# (sha256sum of the DEF built at commit d551fb1) eco/peak_1_4.sha256 holds.
+# A rebuild of the release-1.4.1 layout must give the same DEF, whose checksum
+# (sha256sum of the DEF built at commit 8ac6b76) eco/peak_1_4_1.sha256 holds.
 .PHONY: peak-check-frozen
 
 peak-check-frozen:
-	cd $(PEAK_DIR)/flow && sha256sum -c $(ROOT)/eco/peak_1_4.sha256
+	cd $(PEAK_DIR)/flow && sha256sum -c $(ROOT)/eco/peak_1_4_1.sha256

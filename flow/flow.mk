@@ -89,13 +89,13 @@ $(FLOW_DIR)/trial_route.txt: $(FLOW_DIR)/placed.def flow/trial_route.tcl
 	ODB=$(RESULTS)/3_place.odb REPORT=$@ $(LAYOUT) -threads $(FLOW_THREADS) flow/trial_route.tcl > $(FLOW_DIR)/trial_route.log 2>&1
 	cat $@
 
-# A rebuild of the base revision's release-1.4 layout must give the same DEF,
-# whose checksum (sha256sum of the DEF built at commit d551fb1)
-# flow/final_1_4.sha256 holds.
+# A rebuild of the base revision's release-1.4.1 layout must give the same DEF,
+# whose checksum (sha256sum of the DEF built at commit 8ac6b76)
+# flow/final_1_4_1.sha256 holds.
 .PHONY: check-frozen
 
 check-frozen:
-	cd $(FLOW_DIR) && sha256sum -c $(ROOT)/flow/final_1_4.sha256
+	cd $(FLOW_DIR) && sha256sum -c $(ROOT)/flow/final_1_4_1.sha256
 
 # the floorplan and scan targets on a placed DEF (default: the last one)
 CHECK_DEF ?= $(FLOW_DIR)/placed.def
