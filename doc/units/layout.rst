@@ -43,7 +43,7 @@ The floorplan check holds every site to 65 % density on the scan netlist, so tha
 
 The peak-rate netlist of release 1.0 was 68,000 um2 larger, and in this outline it first filled the match site to 66.8 % and the bridge band to 68.1 %, while the east end of the queue site under the notch stayed half empty. The placer will not spread cells thinner than 0.68 here, and the crowded sites take up their share at that density. So during placement narrow soft blockages (screens), 4.8 um wide, cross the match site and the bridge band every 50 um and the parser band every 100 um. They keep 9.6 % and 4.8 % of those rows free of the netlist's cells, and the excess moves towards the queue site. The clock-tree hook takes the screens away, and the tree, the repairs, the spare cells and the decap cells then use those rows. ``runs/04_closure.rst`` records the three attempts that led to this. The base revision uses these screens. The peak-rate netlist of release 1.1 placed the match site at 65.6 % behind them, so the peak-rate revision of release 1.1 screens its match site every 40 um (``PEAK_SCREEN_PITCH`` in ``eco/peak.mk``), which keeps 12 % of those rows free.
 
-.. list-table:: Site density on the scan netlist (%), with screens, in run 13 (``make signoff`` from a clean clone of commit 2355bc8)
+.. list-table:: Site density on the scan netlist (%), with screens, in run 15 (``make signoff`` from a clean clone of commit f97d7e0)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -52,16 +52,16 @@ The peak-rate netlist of release 1.0 was 68,000 um2 larger, and in this outline 
      - Peak-rate revision
    * - Parser
      - 58.2
-     - 63.4
+     - 63.7
    * - Match
-     - 59.0
-     - 62.0
+     - 58.0
+     - 63.7
    * - Register bridge
-     - 58.7
-     - 62.9
+     - 59.3
+     - 64.7
    * - Queue
-     - 57.8
-     - 61.9
+     - 57.7
+     - 62.6
 
 The notch is obstructed on every layer up to TopMetal1, since the global router would otherwise take the notch's bounding box for routing. Where the pop and backlog pins meet the notch edges, the obstructions start 0.3 um inside the notch. The router counts a pin that abuts an obstruction as a short, and an early detailed route (layout 2) left 826 such markers. A gap of 0.3 um clears the spacing of 0.21 um but is too narrow for a wire.
 
