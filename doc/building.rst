@@ -69,4 +69,4 @@ The project needs the sign-off command ``signoff`` (configured in ``signoff/``),
 
 ``make signoff`` builds the five layouts side by side, then runs the sign-off command on the levels two at a time (``SIGNOFF_PARALLEL``), seven threads each, and then the project's own checks. ``runs/12_release_1_3_1.rst`` gives the time and memory that each level took in run 11.
 
-The metal-only change of release 1.1 (``eco/release.mk`` with its scripts) and the checks of the earlier layouts' checksums are outside the build since every level is laid out in full again. They last ran at commit 7ccf5dc, where ``make eco-layout`` rebuilt the release-1.0 layout and applied the change.
+The metal-only change of release 1.1 (``eco/release.mk`` with its scripts) and the checks of the earlier layouts' checksums are outside the build since every level is laid out in full again. They last ran at commit 7ccf5dc, where ``make eco-layout`` rebuilt the release-1.0 layout and applied the change. ``make signoff`` checks the DEFs of the five layouts against the release-1.4.1 checksums (``flow/final_1_4_1.sha256``, ``eco/*_1_4_1.sha256``). The release-1.4 checksums beside them are outside the build and match the layouts built at commits d551fb1 to e617b83.

@@ -1,6 +1,64 @@
 CQM release notes
 =================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 mends the reset copy of release 1.4 in every level. A core reset that no ``core_clk`` edge saw low never asserted the copy that clears the flops driving the rule macros' pins and the staging words, so the staging words kept their values, and a commit cut in its slot kept its write enable for the next pass, which then wrote the cut word into every row of one macro. The copy is now the second of two flops after the synchronized reset. It asserts for every core reset, however short, moves only just after a ``core_clk`` edge, and releases two edges after the rest of the core, before the core takes a register access or starts a pass (plan, Clocks and resets). Software sees no change. Outlines, pins, pin order, macro placement, supply grids and ``REG_ID`` do not change.
+
+The ``core_reset`` run gains core reset pulses that no edge sees, in each write cycle of a commit slot, followed by a pass and a read-back of the other rules of the bank, and a check of ``REG_STAGE`` after each pulse. It fails on the RTL of release 1.4, and each level's sign-off fault list puts the earlier copy back. The layout flow now holds each input port's own buffer out of its repairs, and repeats the final repair with a wider margin while slew or capacitance misses remain after routing. Every level is laid out again in full.
+
+The figures below are from run 15 of ``runs/15_release_1_4_1.rst``: ``make signoff`` in one piece from a clean clone of commit ``f97d7e0`` on an empty build folder, followed by ``make release`` over the five levels on its layouts. The five levels give **SIGNOFF PASS**, every own check passes, and the five DEFs equal those of a first build at commit ``8ac6b76``, whose checksums ``make signoff`` holds. ``make release`` passes at all five, the record 23 of 23 at each. Release 1.4.1 is the commit that records both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core clock
+     - Setup
+     - Hold
+     - Power
+     - Drop
+   * - ``cqm``
+     - 8.70 ns
+     - +1.040 ns
+     - +0.073 ns
+     - 95.3 mW
+     - 0.12%
+   * - ``cqm_peak``
+     - 8.70 ns
+     - +0.943 ns
+     - +0.088 ns
+     - 96.7 mW
+     - 0.21%
+   * - ``cqm_135``
+     - 7.40 ns
+     - +0.146 ns
+     - +0.068 ns
+     - 111.8 mW
+     - 0.19%
+   * - ``cqm_lp``
+     - 8.70 ns
+     - +0.461 ns
+     - +0.085 ns
+     - 78.5 mW (goal 80.0)
+     - 0.09%
+   * - ``cqm_2k``
+     - 8.70 ns
+     - +0.571 ns
+     - +0.090 ns
+     - 97.0 mW
+     - 0.17%
+
+Open items:
+
+- At every level one mutant of the default draw survives sign-off's bench (29 of 30): the reset copy taken straight from the pin in functional mode. Only the rule macros' pin check in the benches that make builds catches it, which sign-off's bench does not take.
+- The ``cqm_135`` setup margin fell from 0.310 ns to 0.146 ns with the new layout.
+- One build before run 15 showed a spare tie net whose extraction by sign-off was partial while its routing check passed. It was not settled, and run 15's layouts do not show it.
+- The later rounds of the final repair have not run in a real layout.
+- A table whose every rule survives step A draws 98.1 mW at ``cqm_lp`` by our own run on run 15's layout, not by sign-off.
+- Carried over from release 1.4: the cell counts over the estimates, the peak-rate setup margin (0.943 ns against 1.189 ns in release 1.0), a simulation without delays that cannot show a corrupted row, and the assumed feed points and black-box SRAMs.
+
 Release 1.4
 -----------
 

@@ -312,6 +312,26 @@ Each run that decided something has a record in this folder, and the table gathe
      -
      - 14
 
-The check-line files ``signoff_*.txt`` and ``release_*.txt`` hold those of run 13 and of the ``make release`` run on its layouts. Those of earlier runs are in the history, at the commits that their records name.
+   * - Release 1.4.1, first layouts, commit 5f70667 (run 15a)
+     - routed GDS of all five levels with the reset copy mended, then sign-off's timing and logic groups at each: port buffer missing at ``ctl_rst_n`` (``cqm``), rule macro address slew 0.627 ns (``cqm_lp``), a spare tie net partly extracted (``cqm_135``); second layouts at 8ac6b76 with the port-buffer hold and the repeated final repair pass both groups
+     - +0.146 (``cqm_135``, second layouts)
+     - 0
+     - +0.068 (``cqm_135``, second layouts)
+     -
+     -
+     -
+     - 15
 
-Records: ``01_first_synthesis.rst`` (first synthesis and the size parameter), ``02_layout_closure.rst`` (layouts 1 to 10), ``03_full_rtl.rst`` (the full RTL in the final outline, its whole sign-off and the peak-rate layout), ``04_closure.rst`` (site density, decap and spare cells, ``make signoff`` in one piece), ``05_mutant_draws.rst`` (mutant draws 2 to 5 and the pop figures), ``06_release_1_1_verification.rst`` (model, testbench, coverage and mutants of release 1.1), ``07_eco_release_1_1.rst`` (the metal-only change of the base layout), ``08_release_1_1_signoff.rst`` (``make signoff`` of release 1.1 in one piece, and ``make release``), ``09_grade_135.rst`` (the 135 MHz grade: where the time went, the early clock branch, stages, site density, the bench at 7.40 ns, power estimate, and ``make signoff`` of release 1.2), ``10_release_1_2_1.rst`` (the bench's acknowledge window from the clock periods, the broken copies of the crossing, and ``make signoff`` and ``make release`` of release 1.2.1), ``11_release_1_3.rst`` (the two-step rule read of ``cqm_lp``: layouts 1 to 3, the comparison with release 1.1, the power, and ``make signoff`` of release 1.3), ``12_release_1_3_1.rst`` (the bench's classification latency and LLC frames, the comparison that judges every run, the mutant draws, and run 11, ``make signoff`` and ``make release`` of all four levels in one piece), ``13_release_1_4.rst`` (the derivative ``cqm_2k``: first synthesis, outline, floorplan trials, the early clock branch, layout and sign-off of run 12), ``14_release_1_4.rst`` (the mends of the spill behind a full release FIFO, the core reset at the rule macros and the peak-rate patch, and run 13, ``make signoff`` and ``make release`` of all five levels laid out again).
+   * - Release 1.4.1, all five levels, commit f97d7e0 (run 15)
+     - ``make signoff`` in one piece from a clean clone on an empty build folder: SIGNOFF PASS at all five levels, the DEFs equal to the second layouts of run 15a; then ``make release`` over the five levels
+     - +0.146 (``cqm_135``)
+     - 0
+     - +0.068 (``cqm_135``)
+     -
+     - 0 (router), 0 (deck)
+     - 1.014 (``cqm_135``) to 1.100 (``cqm_peak``)
+     - 15
+
+The check-line files ``signoff_*.txt`` and ``release_*.txt`` hold those of run 15 and of the ``make release`` run on its layouts. Those of earlier runs are in the history, at the commits that their records name.
+
+Records: ``01_first_synthesis.rst`` (first synthesis and the size parameter), ``02_layout_closure.rst`` (layouts 1 to 10), ``03_full_rtl.rst`` (the full RTL in the final outline, its whole sign-off and the peak-rate layout), ``04_closure.rst`` (site density, decap and spare cells, ``make signoff`` in one piece), ``05_mutant_draws.rst`` (mutant draws 2 to 5 and the pop figures), ``06_release_1_1_verification.rst`` (model, testbench, coverage and mutants of release 1.1), ``07_eco_release_1_1.rst`` (the metal-only change of the base layout), ``08_release_1_1_signoff.rst`` (``make signoff`` of release 1.1 in one piece, and ``make release``), ``09_grade_135.rst`` (the 135 MHz grade: where the time went, the early clock branch, stages, site density, the bench at 7.40 ns, power estimate, and ``make signoff`` of release 1.2), ``10_release_1_2_1.rst`` (the bench's acknowledge window from the clock periods, the broken copies of the crossing, and ``make signoff`` and ``make release`` of release 1.2.1), ``11_release_1_3.rst`` (the two-step rule read of ``cqm_lp``: layouts 1 to 3, the comparison with release 1.1, the power, and ``make signoff`` of release 1.3), ``12_release_1_3_1.rst`` (the bench's classification latency and LLC frames, the comparison that judges every run, the mutant draws, and run 11, ``make signoff`` and ``make release`` of all four levels in one piece), ``13_release_1_4.rst`` (the derivative ``cqm_2k``: first synthesis, outline, floorplan trials, the early clock branch, layout and sign-off of run 12), ``14_release_1_4.rst`` (the mends of the spill behind a full release FIFO, the core reset at the rule macros and the peak-rate patch, and run 13, ``make signoff`` and ``make release`` of all five levels laid out again), ``15_release_1_4_1.rst`` (the reset copy for core resets that no clock edge sees, the port-buffer and final-repair fixes of the layout flow, and run 15, ``make signoff`` and ``make release`` of all five levels laid out again).
