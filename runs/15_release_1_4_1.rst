@@ -146,7 +146,7 @@ Each level's check lines are in ``signoff_*.txt``, and ``signoff.csv`` is renewe
 
 ``make lp-worst-power`` ran in run 15a's checkout at ``8ac6b76``, whose ``cqm_lp`` DEF equals run 15's: 98.08 mW on the open table (54.19 mW in the rule macros), against 98.24 mW on release 1.4's layout. That checkout holds no sign-off of ``cqm_lp``, so the target's last step, the power by group, stopped on the missing folder, and ``scripts/power_groups.py`` was run by hand against run 15's sign-off of ``cqm_lp``.
 
-CI (``.ci/run`` with an empty HOME, in a clean clone of ``f97d7e0``) passed in 15 min 13 s at low priority beside the layouts and sign-off of run 15.
+CI (``.ci/run`` with an empty HOME, in a clean clone of ``f97d7e0``) passed in 15 min 13 s at low priority beside the layouts and sign-off of run 15. It passed again at ``770ed6c``, the commit that records this run, in 6 min 44 s on an otherwise idle machine.
 
 The commits after ``f97d7e0`` change no RTL, flow script, constraint or case. They renew the documents' figures, draw the layout pictures again from run 15a's layouts (equal to run 15's), and add the check lines, ``signoff.csv`` and this record.
 

@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It checks the generated cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks, builds every level's patched copy, takes every level's layout flow through placement with its floorplan, scan, equivalence and early sign-off checks, runs the bench at each level's clock, classification latency and depth, and runs the short comparisons of `cqm_lp` and `cqm_2k` with the base. In a clean clone of commit `f97d7e0` with an empty HOME, `.ci/run` passed in 15 minutes 13 seconds, run at low priority beside the layouts and sign-off of run 15.
+It checks the generated cases against their generator, runs the sign-off command's lock, design, bench, coverage and mutant checks, builds every level's patched copy, takes every level's layout flow through placement with its floorplan, scan, equivalence and early sign-off checks, runs the bench at each level's clock, classification latency and depth, and runs the short comparisons of `cqm_lp` and `cqm_2k` with the base. In a clean clone of commit `770ed6c` with an empty HOME, `.ci/run` passed in 6 minutes 44 seconds on an otherwise idle machine.
 
 `make signoff` builds all five levels from a clean checkout and runs the sign-off command and the project's own checks on each, and `make release` runs the release bars on those layouts. `doc/building.rst` lists the other make targets, the tools that the project needs and how the bench takes each level's clock periods and classification latency.
 
